@@ -33,7 +33,16 @@ set_output_delay {*}$core -min 0 $link_outputs
 set video_inputs [get_ports {vin_tdata vin_tuser vin_tlast vin_tvalid vout_tready}]
 set video_outputs [get_ports {vin_tready vout_tdata vout_tuser vout_tlast vout_tvalid}]
 set_input_delay {*}$core -max 480 $video_inputs
-set_input_delay {*}$core -min 0 $video_inputs
+# Hold margin for the top: the die's video inputs count their minimum delay
+# from the early arrival of the top's register nearest its mean, and a tile
+# register captures them at its late arrival, with no common clock path
+# between the two. With 5% of OCV on each side of a 600 ps tree this costs
+# about 60 ps, which the top cannot always add at the port: vout_tready's
+# tile view leaves it about 100 ps of setup at SS, while a delay cell big
+# enough for its hold at FF takes about 80 ps there. Inside the tile the
+# delay goes on the short branch to each register, so the flow repairs hold
+# against -60 ps here. The func constraints keep the specification's 0.
+set_input_delay {*}$core -min -60 $video_inputs
 set_output_delay {*}$core -max 480 $video_outputs
 set_output_delay {*}$core -min 0 $video_outputs
 

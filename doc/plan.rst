@@ -518,6 +518,14 @@ delay cell in front of each missing endpoint, sized to the miss at FF and to
 the setup slack left at SS (``flow/common/hold_fix.tcl``). The kit's hold
 cells (HB2 to HB4) give two to three times the delay of BUFx2 for their area.
 
+The tile takes that 60 ps for the top on its video inputs: its flow
+constraints set their minimum input delay to -60 ps, so the delay cells go
+on the short branch from each pin to its register, where vout_tready keeps
+its setup. The tile's sign-off constraints keep the specification's 0. The
+tile repairs setup once more on its global routes and tops up the hold cells
+there (``flow/tile/grt_post.tcl``), since the placement estimate reads the
+worst setup about 40 ps better than the global routes do.
+
 Sizes
 -----
 

@@ -4,8 +4,9 @@
 # corner gets a delay cell right in front of its pin, on a net of its own,
 # sized to the miss at the fast corner and to the setup slack left above
 # setup_guard. An endpoint with no room for any cell is left for the
-# report. Placement parasitics are estimated after each pass, so the caller
-# reads the figures again with its own parasitics.
+# report. Parasitics are estimated after each pass from the placement, or
+# from the global routes when the caller has started incremental global
+# routing and passes -global_routing.
 
 # Cells for the fix, with their delay at FF and the most they took at SS
 # on the top's ports (ps). The hold cells give the most delay for their
@@ -37,7 +38,7 @@ proc hold_fix_cell { need budget } {
   return $chosen
 }
 
-proc fix_hold_endpoints { margin setup_guard max_passes } {
+proc fix_hold_endpoints { margin setup_guard max_passes { parasitics -placement } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set total 0
@@ -66,7 +67,7 @@ proc fix_hold_endpoints { margin setup_guard max_passes } {
       set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
       set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
       insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -location [list $x $y] -buffer_name hold_fix -net_name hold_fix
+        -location [list $x $y] -buffer_name hold_fix -net_name hold_net
       incr inserted
     }
     utl::report "Hold fixing pass $pass: $found endpoints under $margin ps,\
@@ -76,7 +77,7 @@ proc fix_hold_endpoints { margin setup_guard max_passes } {
       break
     }
     detailed_placement
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
   }
   return $total
 }

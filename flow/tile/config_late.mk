@@ -10,3 +10,4 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 include $(TILE_FLOW_DIR)/cts.mk
+include $(TILE_FLOW_DIR)/route.mk

@@ -22,5 +22,3 @@ export SETUP_SLACK_MARGIN = 0
 # The worst fifth of the failing endpoints gets the full repair
 export TNS_END_PERCENT = 20
 
-# The repair after global routing would stall on the same hold endpoints
-export SKIP_INCREMENTAL_REPAIR = 1

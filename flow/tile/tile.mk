@@ -10,8 +10,11 @@ include $(TILE_FLOW_DIR)/sources.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 TILE_WORK := build/xbar_tile
-TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/base
-TILE_STAMPS := $(TILE_WORK)/stamps
+# A trial runs in a flow variant of its own (make TILE_VARIANT=name tile-...),
+# with its own results and stamps, and leaves the base build alone
+TILE_VARIANT ?= base
+TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_VARIANT)
+TILE_STAMPS := $(TILE_WORK)/stamps$(if $(filter base,$(TILE_VARIANT)),,/$(TILE_VARIANT))
 TILE_SDC ?= constraints/xbar_tile.flow.sdc
 
 # The platform sets DONT_USE_CELLS unconditionally, so its list and DFFHQx4 go
@@ -19,7 +22,7 @@ TILE_SDC ?= constraints/xbar_tile.flow.sdc
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TILE_ORFS_ARGS := DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
-  NUM_CORES=8 SDC_FILE=$(TILE_SDC) 'DONT_USE_CELLS=$(TILE_DONT_USE)'
+  FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=8 SDC_FILE=$(TILE_SDC) 'DONT_USE_CELLS=$(TILE_DONT_USE)'
 TILE_ORFS := cd $(TILE_ROOT) && env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory \
   --file=$(FLOW_HOME)/Makefile $(TILE_ORFS_ARGS)
 
@@ -69,11 +72,11 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.inputs
 # corner. Each timing view is written in a session of its own, since with
 # several corners loaded every view gets the slow corner's clock-to-output.
 TILE_LATE_ARGS := DESIGN_CONFIG=flow/tile/config_late.mk WORK_HOME=$(TILE_WORK) \
-  NUM_CORES=8 SDC_FILE=$(TILE_SDC) 'DONT_USE_CELLS=$(TILE_DONT_USE)'
+  FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=8 SDC_FILE=$(TILE_SDC) 'DONT_USE_CELLS=$(TILE_DONT_USE)'
 TILE_LATE := cd $(TILE_ROOT) && env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory \
   --file=$(FLOW_HOME)/Makefile $(TILE_LATE_ARGS)
 TILE_CTS_INPUTS := flow/tile/config_late.mk flow/tile/cts.mk flow/tile/cts_pre.tcl flow/common/hold_fix.tcl \
-  flow/tile/cts_post.tcl
+  flow/tile/cts_post.tcl flow/tile/route.mk flow/tile/grt_post.tcl
 TILE_VIEW_CORNERS := slow typical fast
 TILE_VIEW_LIBS := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_RESULTS)/xbar_tile_$(corner).lib)
 
@@ -94,6 +97,7 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
 	$(TILE_LATE) do-route
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	NET_NAMES_ODB=$(TILE_RESULTS)/5_route.odb openroad -exit -no_init flow/common/net_names.tcl
 	$(TILE_LATE) do-finish do-gds
 
 $(TILE_RESULTS)/xbar_tile_slow.lib: $(TILE_RESULTS)/6_final.gds
