@@ -113,4 +113,5 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS)
 	PORT_NETS_ODB=$(TOP_RESULTS)/5_route.odb openroad -exit -no_init flow/top/port_nets.tcl
+	NET_NAMES_ODB=$(TOP_RESULTS)/5_route.odb openroad -exit -no_init flow/common/net_names.tcl
 	$(TOP_LATE) do-finish do-gds
