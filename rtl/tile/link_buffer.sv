@@ -79,11 +79,17 @@ module link_buffer
     end
   end
 
-  // Checks start at the first reset, since the state is arbitrary before it
+  // Checks start after the first full reset, since the state is arbitrary
+  // before it. A reset is full once it has lasted the three cycles that the
+  // interface specification asks of it (Resets): a shorter pulse, such as
+  // the random power-up state of a reset synchroniser gives, clears only
+  // part of the state.
+  logic [2:0] reset_history = 3'b111;
   logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[1:0], rst_n};
+    if (reset_history == 3'b000) begin
       checking <= 1'b1;
     end
   end

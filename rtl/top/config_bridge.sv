@@ -129,11 +129,17 @@ module config_bridge
   end
 
   // read_tile is timed as a three-cycle path to read_data, which holds only
-  // while no access is accepted during a read
+  // while no access is accepted during a read. The check starts after the
+  // first full reset, one that has lasted the three cycles that the
+  // interface specification asks of it (Resets): a shorter pulse, such as
+  // the random power-up state of a reset synchroniser gives, clears only
+  // part of the state.
+  logic [2:0] reset_history = 3'b111;
   logic checking = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    reset_history <= {reset_history[1:0], core_rst_n};
+    if (reset_history == 3'b000) begin
       checking <= 1'b1;
     end
   end
