@@ -57,8 +57,9 @@ figure utilization_final_pct [utilization $block] % \
 
 # Hold buffers
 #
-# The resizer names every buffer that it inserts for hold holdN, and keeps
-# the name when it resizes the buffer later. Each one must still be a
+# The resizer names every buffer that it inserts for hold holdN, and the
+# flow's endpoint fix (flow/common/hold_fix.tcl) names its cells hold_fixN;
+# both names stay when a cell is resized later. Each one must still be a
 # buffer or delay cell (one input, one output), or the name tells nothing.
 set total_area 0.0
 set cells 0
@@ -76,7 +77,7 @@ foreach inst [$block getInsts] {
   if { [string match *_SL [$master getName]] } {
     incr slvt
   }
-  if { [regexp {(^|/)hold\d+$} [$inst getName]] } {
+  if { [regexp {(^|/)hold(_fix)?\d+$} [$inst getName]] } {
     set inputs 0
     set outputs 0
     foreach mterm [$master getMTerms] {
