@@ -2,10 +2,15 @@
 include = "signoff/xbar_tile.limits.toml"
 design = "designs/xbar_tile.json"
 
+# The flow's results; a trial in a flow variant is judged with
+# -D results=build/xbar_tile/results/asap7/xbar_tile/NAME
+[vars]
+results = "build/xbar_tile/results/asap7/xbar_tile/base"
+
 [files]
-synth = "build/xbar_tile/results/asap7/xbar_tile/base/1_2_yosys.v"
-odb = "build/xbar_tile/results/asap7/xbar_tile/base/6_final.odb"
-gds = "build/xbar_tile/results/asap7/xbar_tile/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

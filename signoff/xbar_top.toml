@@ -2,20 +2,27 @@
 include = "signoff/xbar_top.limits.toml"
 design = "designs/xbar_top.json"
 
+# clk_axi's rising edges coincide with every second clk_core edge, and both
+# trees are balanced to the same insertion (specification, Clocks, resets and modes)
+related_clocks = [["clk_core", "clk_axi"]]
+
+# The flow's results and the tile's; a trial in a flow variant is judged
+# with -D results=... and -D tile_views=...
 [vars]
+results = "build/xbar_top/results/asap7/xbar_top/base"
 tile_views = "build/xbar_tile/results/asap7/xbar_tile/base"
 
 [files]
-synth = "build/xbar_top/results/asap7/xbar_top/base/1_2_yosys.v"
-odb = "build/xbar_top/results/asap7/xbar_top/base/6_final.odb"
-gds = "build/xbar_top/results/asap7/xbar_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # The tile's views, each corner's written in a session of its own. CI's
 # early run takes the views of the placed tile (-D tile_views=...).
 [[macro]]
 name = "xbar_tile"
 lef = "$tile_views/xbar_tile.lef"
-gds = "build/xbar_tile/results/asap7/xbar_tile/base/6_final.gds"
+gds = "$tile_views/6_final.gds"
 lib = { slow = "$tile_views/xbar_tile_slow.lib", typical = "$tile_views/xbar_tile_typical.lib", fast = "$tile_views/xbar_tile_fast.lib" }
 
 [[mode]]
@@ -31,6 +38,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en low"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the AXI4-Lite slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is 0 (interface specification, Registers)"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile0.scan_in"]
+reason = "scan_in moves only in shift; in func scan_en is held low, so every scan flop inside the tile takes its functional input and the chain's first flop ignores the pin"
 
 [[crossing]]
 scheme = "reset"
