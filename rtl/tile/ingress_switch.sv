@@ -161,20 +161,24 @@ module ingress_switch
   // before it. A reset is full once it has lasted the three cycles that the
   // interface specification asks of it (Resets): a shorter pulse, such as
   // the random power-up state of a reset synchroniser gives, clears only
-  // part of the state.
+  // part of the state. A scan shift leaves the state arbitrary too, so the
+  // checks stop while scan_en is high and start again after the next full
+  // reset.
   logic [2:0] reset_history = 3'b111;
   logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
     reset_history <= {reset_history[1:0], rst_n};
-    if (reset_history == 3'b000) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset_history == 3'b000) begin
       checking <= 1'b1;
     end
   end
 
   // credit protocol
   for (genvar l = 0; l < 8; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    assert property (@(posedge clk) disable iff (!rst_n || !checking || scan_en)
                      !(link_credit[l] && (credit[l] == CREDIT_WIDTH'(MIDDLE_BUFFER_DEPTH))));
   end
 

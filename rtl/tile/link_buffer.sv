@@ -83,19 +83,23 @@ module link_buffer
   // before it. A reset is full once it has lasted the three cycles that the
   // interface specification asks of it (Resets): a shorter pulse, such as
   // the random power-up state of a reset synchroniser gives, clears only
-  // part of the state.
+  // part of the state. A scan shift leaves the state arbitrary too, so the
+  // checks stop while scan_en is high and start again after the next full
+  // reset.
   logic [2:0] reset_history = 3'b111;
   logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
     reset_history <= {reset_history[1:0], rst_n};
-    if (reset_history == 3'b000) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset_history == 3'b000) begin
       checking <= 1'b1;
     end
   end
 
   // credit protocol
-  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(write && full));
-  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking || scan_en) !(write && full));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking || scan_en) !(pop && !head_valid));
 
 endmodule

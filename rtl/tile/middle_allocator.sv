@@ -8,6 +8,7 @@ module middle_allocator
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,   // for the checks alone
   input  logic [2:0]                 tile_id,
   input  logic [7:0][LINK_WIDTH-1:0] head_word,
   input  logic [7:0][7:0]            head_named,
@@ -202,19 +203,23 @@ module middle_allocator
   // before it. A reset is full once it has lasted the three cycles that the
   // interface specification asks of it (Resets): a shorter pulse, such as
   // the random power-up state of a reset synchroniser gives, clears only
-  // part of the state.
+  // part of the state. A scan shift leaves the state arbitrary too, so the
+  // checks stop while scan_en is high and start again after the next full
+  // reset.
   logic [2:0] reset_history = 3'b111;
   logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
     reset_history <= {reset_history[1:0], rst_n};
-    if (reset_history == 3'b000) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset_history == 3'b000) begin
       checking <= 1'b1;
     end
   end
 
   for (genvar t = 0; t < 8; t++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    assert property (@(posedge clk) disable iff (!rst_n || !checking || scan_en)
       !(tile_credit[t] && !tile_send[t] && credits[t] == CREDIT_WIDTH'(MIDDLE_BUFFER_DEPTH)));
   end
 

@@ -228,6 +228,7 @@ module xbar_tile
   middle_allocator u_middle_allocator (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .tile_id    (tile_id),
     .head_word  (middle_head_word),
     .head_named (middle_head_named),
