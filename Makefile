@@ -67,7 +67,14 @@ signoff-tile: tile-views
 signoff-top: top-final signoff-tile
 	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS)
 
-flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_OUT)/$(case).log)
+# Every case runs, and the target fails at the end if any case failed
+flat-timing:
+	@failed=""; \
+	for case in $(FLAT_CASES); do \
+	  $(MAKE) --no-print-directory $(FLAT_OUT)/$$case.log || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing: failed:$$failed"; exit 1; fi; \
+	echo "flat timing: every case met"
 
 $(FLAT_OUT)/%.log: FORCE
 	@mkdir -p $(FLAT_OUT)
