@@ -189,3 +189,44 @@ that decided something are beside this table.
      - not read
      - 4,382 um2, hold cells 8.29%
      - 08-top-route
+   * - top-route-2
+     - b27d8df's flow (variant ndr, tile-route-1's views); net names and final at f595fe3
+     - GDS, sign-off
+     - -55.8 (sign-off, func SS)
+     - -77.3 (flow)
+     - -16.3 (sign-off, func FF); -60.5 (shift SS)
+     - 0
+     - 0 router violations after six passes
+     - 4,382 um2 of the top's cells, hold cells 8.29%
+     - 09-top-signoff
+   * - tile-grt-v3 (trial)
+     - e8e1c51 (tile-cts-v3's database)
+     - global route, setup repair stopped
+     - -47.4 (global routes)
+     - -5,976
+     - +1.5
+     - 0
+     - not run
+     - not read
+     - 10-tile-route-repair
+   * - tile-v4 (trial)
+     - a634c98
+     - detailed route running at this commit
+     - -22.5 (global routes, after repair)
+     - -159.8
+     - -18.0 (4 endpoints)
+     - 0
+     - 1,680 after the second pass
+     - not read; 3,582 hold cells
+     - 10-tile-route-repair
+   * - tile-eco (trial)
+     - a634c98 with the ECO step, on tile-route-1
+     - ECO detailed route stopped at 30% of its first pass
+     - -49.6 (flow constraints, extracted)
+     - -2,975.6
+     - -71.4 before; 3,684 hold cells placed
+     - not read
+     - 424,211 at 30% of the first pass
+     - not read
+     - 10-tile-route-repair
+

@@ -1,0 +1,113 @@
+Top routing, GDS and first sign-off
+===================================
+
+The top of flow variant ``ndr`` (commit b27d8df's flow: the trunk rule on
+M6 and M7, hold cells at the endpoints; the tile views of tile-route-1) was
+routed from its global routing, finished to GDS, and signed off whole in
+both modes. This run is called top-route-2 in the runs table. Its results
+were copied into the flow's base folder, where the sign-off configuration
+and the own checks read them.
+
+Routing
+-------
+
+Global routing had no overflow (M2 30%, M4 28%, M6 14%, M7 under 1%;
+1,283,466 um of wire). Detailed routing took six passes and 1 h 27 min at 8
+threads beside the tile's trial::
+
+   [INFO DRT-0199]   Number of violations = 4859.
+   [INFO DRT-0199]   Number of violations = 329.
+   [INFO DRT-0199]   Number of violations = 147.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report, with its own constraints and both corners loaded:
+setup -55.8 ps (TNS -77.3 ps) and hold -17.8 ps. The design area is
+85,908 um2, 54% of the core, tiles included.
+
+Net names
+---------
+
+The first sign-off run stopped in its netlist checks::
+
+   ERROR: Failed to detect width for identifier \hold_fix34986!
+
+The hold fix names its cells and its nets from separate counters, so a
+cell and another cell's net can share a name, which a Verilog module does
+not allow. ``flow/common/net_names.tcl`` now gives each net that bears an
+instance's name the suffix ``_net`` on the routed database, before the
+final report, at both levels (4,065 nets here); new hold nets are called
+``hold_netN``. The final report and GDS were run again.
+
+Sign-off
+--------
+
+``signoff run signoff/xbar_top.toml -j 7 --record`` (signoff 1.6d),
+commit 8e58f6e's sign-off configuration with the flow results above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - slack
+     - setup -55.8 ps at func SS (2 endpoints), -603.7 ps in shift SS (8
+       endpoints); hold -13.3 ps at func SS, -11.9 at TT, -16.3 at FF (19
+       endpoints), -60.5 ps in shift SS (40 endpoints)
+     - func setup: ``cfg_wdata`` from the bridge to tile 0 over the
+       die, a repeater driving 56 fF at 443 ps of slew; the repair after
+       global routing is skipped at the top. func hold: vout_tready into
+       tiles 3 and 7, and ``pending_data`` to ``cfg_wdata`` inside the
+       bridge. Shift: from the phase-3 top register (``scan_out[0]``) into
+       the phase-0 segment, and ``pending_data`` to ``cfg_wdata``; not yet
+       read further
+   * - electrical
+     - slew over 0.32 ns on 222 pins at SS, up to 0.70 ns
+       (``wire28014/A``), in both modes
+     - the placement's long-wire repeaters, whose loads grew in routing,
+       with no repair after global routing
+   * - ir
+     - VDD 3.01%, VSS 3.03% (at most 2%), worst at tiles 6 and 0
+     - static drop fed at the 12 pin shapes on M9 of each rail: too few
+       feed points and too thin a grid for 102 mW
+   * - structure
+     - ``axil_bresp[0]`` and ``axil_rresp[0]`` are constant
+     - the slave answers OKAY or SLVERR only; now listed under
+       ``[[allow]]`` with that reason
+   * - crossings
+     - 451 crossings with no entry
+     - clk_axi and clk_core are related clocks, now given as
+       ``related_clocks``; scan_in into tile 0's chain is now listed as
+       scheme ``other``
+   * - gatesim
+     - every test fails from one random start (seed 3), at 2 ns
+     - the tiles' RTL checks start at the first low reset, and the random
+       power-up state of the top's reset synchroniser gives a pulse shorter
+       than the three cycles the interface specification asks. The checks
+       now start after a reset of three cycles (RTL change to the
+       assertions only)
+   * - drc
+     - see below
+     -
+
+Passed: lock, size, design, placement, equiv, grid, rtl, parasitics,
+corners, macros, bench (17 of 17), power, coverage, clocks, constrained,
+sdc, lvs, routing, mutants.
+
+The own targets on this database (``make check-targets-top``, after
+``make activity-top``):
+
+- Insertion: tile clock pins at 332.6 to 367.1 ps, registers in the tiles
+  up to 725.9 ps from the root and the top's own up to 680.0 ps, against
+  595 ps (fail). Skew between linked tiles' port registers 61.6 ps (limit
+  100).
+- Power: func 101.66 mW (top cells 13.74 mW and eight tiles at 10.99 mW),
+  shift 64.79 mW; the heavier load is func.
+- IR at 1.25 times func (127.1 mW), fed at the bumps: VDD 4.76%, VSS 5.01%
+  against 2.5%, and 5.06% and 5.21% with the tile's share against 3%.
+- Utilization 5.55% of the core outside the tiles, SLVT 1.22%.
+- Hold cells: the script counted only the resizer's ``holdN`` cells and
+  read 0%; it now counts the endpoint fix's ``hold_fixN`` cells too. The
+  flow placed 4,046 of them, 8.29% of the top's cell area.
