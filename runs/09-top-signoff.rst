@@ -60,9 +60,12 @@ commit 8e58f6e's sign-off configuration with the flow results above.
        die, a repeater driving 56 fF at 443 ps of slew; the repair after
        global routing is skipped at the top. func hold: vout_tready into
        tiles 3 and 7, and ``pending_data`` to ``cfg_wdata`` inside the
-       bridge. Shift: from the phase-3 top register (``scan_out[0]``) into
-       the phase-0 segment, and ``pending_data`` to ``cfg_wdata``; not yet
-       read further
+       bridge. Shift setup: from the phase-3 top register (``scan_out[0]``)
+       into the phase-0 segment. The stagger's phase-3 chain delays
+       scan_clk by 5.03 ns at sign-off SS (0.16 to 5.19 ns in the path
+       report) against the plan's 3.75 ns, so phase 3 launches after the
+       next phase-0 edge. Shift hold: ``pending_data`` to ``cfg_wdata``,
+       not yet read further
    * - electrical
      - slew over 0.32 ns on 222 pins at SS, up to 0.70 ns
        (``wire28014/A``), in both modes
@@ -88,13 +91,27 @@ commit 8e58f6e's sign-off configuration with the flow results above.
        than the three cycles the interface specification asks. The checks
        now start after a reset of three cycles (RTL change to the
        assertions only)
-   * - drc
-     - see below
-     -
+   * - levels
+     - ``build/signoff/xbar_tile/report.json says OPEN, but changed
+       since: rtl/tile/link_buffer.sv, ...``
+     - the tile's RTL checks were changed (above) while this run was in
+       progress; the tile's run is repeated on the same database
 
 Passed: lock, size, design, placement, equiv, grid, rtl, parasitics,
 corners, macros, bench (17 of 17), power, coverage, clocks, constrained,
-sdc, lvs, routing, mutants.
+sdc, lvs, routing, mutants, goals, and drc (6,106 s on 335 of the die's
+1,674 windows). The verdict::
+
+   SIGNOFF FAIL xbar_top (not signed off): 22 passed; failed: gatesim,
+   structure, crossings, ir, slack, electrical, levels
+
+After the fixes, ``--only`` runs on the same database (each with its own
+``--out``): structure 7 of 7 and crossings 4 of 4 (commit c75d64a);
+gatesim failed once more, on the final netlist's contention test from
+every start, in its scan part: the spine's scan flops shift through the
+tiles' link inputs and the tiles' credit checks took that for protocol.
+With the checks stopped during a shift (commit fc41815), gatesim passes
+24 of 24.
 
 The own targets on this database (``make check-targets-top``, after
 ``make activity-top``):
@@ -111,3 +128,45 @@ The own targets on this database (``make check-targets-top``, after
 - Hold cells: the script counted only the resizer's ``holdN`` cells and
   read 0%; it now counts the endpoint fix's ``hold_fixN`` cells too. The
   flow placed 4,046 of them, 8.29% of the top's cell area.
+
+The project's own checks on the same database:
+
+- Scan simulation (``make scan-sim-top``): every one of the eight chains
+  shifted through with every flop compared (at most 8,215 flops a chain),
+  and 136 functional cycles equal under two scan seeds. A first attempt
+  beside the sign-off run timed out after its 900 s limit; it passed with
+  ``SIM_TIMEOUT=3000``.
+- Floorplan rules (``make check-floorplan-top``) and the four-state check
+  on the synthesized netlists (7,464 checks) pass.
+
+Trial: repair on the top's global routes
+----------------------------------------
+
+``flow/top/grt_post.tcl`` repairs slew and capacitance on the global
+routes, then the worst setup (at most 150 moves), and tops up the hold
+cells at the endpoints. Tried on top-route-2's tree database (variant
+``grtfix``, commit b27d8df's flow with the hook given on the command line),
+both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routes
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - slew violations
+   * - before the repair
+     - -196.6
+     - -14.5
+     - 139
+   * - after repair_design (127 buffers) and the setup repair
+     - -15.5
+     - -14.5
+     -
+   * - after 417 hold cells and incremental global routing
+     - -24.0
+     - -2.0
+     - 32
+
+The hook is now in the top's flow (``flow/top/route.mk``), so the next
+build of the top runs it; the detailed routing of this trial was not run.
