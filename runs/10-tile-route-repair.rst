@@ -61,8 +61,20 @@ Trial v4: the flow of commit a634c98
      - -18.0
      - 83 more
 
-Detailed routing of v4 ran beside the top's sign-off; its first passes left
-12,633 and 1,680 violations (tile-route-1: 12,994 and 1,568).
+Detailed routing of v4 took five passes and 2 h 9 min at 8 threads
+beside the top's sign-off (tile-route-1: 12,994, 1,568, 995 and 21 before
+0)::
+
+   [INFO DRT-0199]   Number of violations = 12633.
+   [INFO DRT-0199]   Number of violations = 1680.
+   [INFO DRT-0199]   Number of violations = 1070.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report (its own constraints, both corners): setup -9.29 ps
+(TNS -24.46 ps), hold -21.57 ps on vout_tready[0] against the -60 ps
+minimum input delay, which the sign-off constraints set at 0. The
+net-name step renamed 3,582 nets, one for each hold cell.
 
 ECO trial on the routed tile
 ----------------------------
@@ -77,3 +89,34 @@ global routing and detailed routing. The detailed router then routed every
 net again over the wires that were kept, and counted 424,211 violations at
 30% of its first pass. The trial was stopped, and the step is not in the
 flow. Another attempt would remove every wire and keep the guides.
+
+Sign-off of v4
+~~~~~~~~~~~~~~
+
+``signoff run signoff/xbar_tile.toml -j 5 -D
+results=build/xbar_tile/results/asap7/xbar_tile/v4 --out
+build/signoff/xbar_tile.v4`` (commit fc41815's RTL and configuration)::
+
+   SIGNOFF FAIL xbar_tile (not signed off): 25 passed; failed: slack, record
+
+- slack: hold is met at every corner in both modes (worst +3.5 ps), and
+  setup misses by 15.6 ps at func SS on 37 endpoints, the middle buffers'
+  read slots into the crossbar's link registers
+  (``read_slot[1] ... to u_middle_crossbar.g_link[1].stored[3]``). The
+  check also fails the pending row for hold, under which nothing fails
+  here; the row stays for tile-route-1, the tile that the top is built on.
+- record: cell area 5,714.3 um2, hold slack and power 11.28 mW differ from
+  tile-route-1's recorded figures, as a trial's do; this run was not
+  recorded.
+- drc (36 of 120 windows), lvs, electrical, IR, gatesim and the rest pass.
+
+Tile-route-1 was signed off again at the same commit (``signoff run
+signoff/xbar_tile.toml -j 5 --record``), so that the top's levels check
+reads a run on the present RTL: ``SIGNOFF OPEN xbar_tile (not signed off):
+25 passed; open: slack``.
+
+The own targets on v4 (``make check-targets-tile`` with v4's results and
+its own activity from ``make activity-tile`` on v4's netlist): insertion
+359.2 ps against 350 (fail), skew 53.1 ps, utilization 57.98% routed, hold
+cells 5.03% of the cell area, SLVT 9.96%; power func 11.32 mW, shift
+7.44 mW.

@@ -15,84 +15,101 @@ the link pins in seven peer groups along the spine edge at the top, the
 video pins along the bottom edge, configuration, scan and reset on the left
 edge.
 
+![Routed top](runs/pictures/xbar_top_route.png)
+
+The routed top (620.84 x 261.63 um, top-route-2), as drawn by the flow's
+final report: four tiles in each row, the spine's registers and repeaters
+between the rows, the die's video pins on the top and bottom edges, the
+resets, aclk, scan and AXI4-Lite pins on the left edge (clk and scan_clk
+enter at the bottom of a channel), and the M8 and M9 supply straps over
+all.
+
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `33936a0` (see
-below).
+The design is not signed off. Both levels are routed to GDS and have a
+whole sign-off run in both modes; neither passes. The RTL is frozen at
+commit `33936a0` (see below); the two later RTL changes, from failing
+sign-off checks, touch only the assertions.
 
-The tile is routed to GDS, and its whole sign-off run in both modes passes
-26 checks with slack open (`runs/06-tile-signoff.rst`, second run, on the
-databases of tile-route-1). The tile bench's scan run now measures each
-chain instead of assuming the RTL's, so gatesim passes on the netlist. The
-tile's next tree was tried from its placement (tile-cts-v3): hold is met at
-both corners in both modes before routing, with setup at -9.7 ps
-(`runs/07-top-tree-balance.rst`). That trial's routing was stopped. Its
-tree script is now the flow's (commit `e8e1c51`), so `make` rebuilds the
-tile from its clock tree, and the tile figures below are those of
-tile-route-1 (commit `26a2677`).
+The tile's figures are those of tile-route-1 (`runs/06-tile-signoff.rst`,
+commit `26a2677`), the tile that the top is built on; signed off again on
+the present RTL, 25 checks pass and slack is open (SIGNOFF OPEN). The
+committed tile flow (commit `a634c98`, trial v4: a hold margin on the video
+inputs for the top, and setup repair and hold cells on the global routes)
+meets hold at every corner in both modes in sign-off and misses setup by
+15.6 ps on 37 endpoints (`runs/10-tile-route-repair.rst`). The next build
+takes it as the tile and builds the top on its views.
 
-The top's trees were rebalanced (the tiles had been counted as one register
-each, which clocked tiles 3 and 6 about 170 ps late), and hold is closed by
-a delay cell in front of each missing endpoint: before routing, hold is met
-at SS and misses by 29 ps at FF on 26 vout_tready inputs whose setup
-cannot take a cell (top-cts-4). Its detailed routing stalled at 188
-violations after 15 passes, all on clock nets whose double-width rule broke
-the kit's rectangle-only rule on M4 and M5. The rule is now on M6 and M7
-only, and a run with it left 4,859 violations after its first pass (against
-8,767) and no rectangle-only marker; its later passes had not ended at this
-commit. The top has no routed database, GDS, sign-off run, flat timing or own
-target figures yet.
+The top (top-route-2, on tile-route-1's views) routed clean in six passes
+once the trunk rule was on M6 and M7 only, and its first whole sign-off run
+(`runs/09-top-signoff.rst`) fails slack, electrical, IR, gatesim,
+structure, crossings and levels. Structure, crossings and gatesim pass in
+later runs of those checks on the same database, after configuration fixes
+and two changes to the tiles' RTL assertions; levels is open once the
+tile's run is repeated on the present RTL. Slack, slew and IR stay open. A
+repair on the global routes, now in the top's flow, took the trial's
+global-route setup from -196.6 to -24.0 ps and its slew violations from 139
+to 32. The top's clock insertion, IR drop and hold-cell share miss their
+targets.
 
 `make ci` passed in a clean clone on commit `621d7f4` (`ci: 6 passed, 0
-failed`). Each figure below names its run, and runs/runs.rst gives each
-run's commit.
+failed`); see the runs table for later clean-clone runs. Each figure below
+names its run, and runs/runs.rst gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup -55.9 ps (256 endpoints), hold -75.6 ps at SS and -44.6 ps at FF, both modes; next tree before routing: setup -9.7 ps, hold +3.2 ps | tile sign-off (`runs/06-tile-signoff.rst`); tile-cts-v3 (`runs/07-top-tree-balance.rst`) |
-| clock, top | 1.0 GHz at SS | before routing, on the routed tile's views: setup +10.4 ps, hold +0.3 ps at SS and -29.4 ps at FF (26 endpoints) | top-cts-4, `runs/07-top-tree-balance.rst` |
+| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | tile-route-1: setup -55.9 ps (256 endpoints), hold -75.6 ps at SS and -44.6 ps at FF, both modes. Committed flow (trial v4): setup -15.6 ps (37 endpoints), hold met (+3.5 ps) | tile sign-off (`runs/06-tile-signoff.rst`); v4 sign-off (`runs/10-tile-route-repair.rst`) |
+| clock, top | 1.0 GHz at SS | sign-off: setup -55.8 ps in func (2 endpoints) and -603.7 ps in shift (8); hold -16.3 ps in func at FF (19) and -60.5 ps in shift at SS (40). Flat timing: func setup -87.2 ps (SS), hold -27.7 ps (SS) and -23.5 ps (FF); shift setup -603.7 ps, hold -4,886.1 ps on paths the flat script does not yet cut | top-route-2, `runs/09-top-signoff.rst`; `make flat-timing` |
 | throughput | 12.0 Gb/s on the slowest output | 12.019 Gb/s (top workload), 12.0 (tile workload) | `make ci`, tile sign-off |
 | benches, coverage, mutants | every run passes; 90% of lines and branches; mutants 26 of 30 and 14 of 20 | top 12 runs and an extra bench, tile 9 runs; 100% of lines and branches at both levels; 30 of 30 and 20 of 20 at both levels | `make ci`, tile sign-off |
 | tile size | about 27,000 cells | 32,834 cells at depth 4 (synthesis) | tile sign-off |
 | tile outline | 2:1 at 52% starting utilization | 143.10 x 71.55 um (10,239 um2), 52.17%; 55.1% routed | `make check-targets-tile` |
 | die | tiles in two rows around the spine | 620.84 x 261.63 um (162,430 um2) | `runs/03-top-placement.rst` |
-| scan | eight balanced chains a tile; eight top chains in phase order | tile chains of 958 and 959 flops, shifted through on the routed netlist (own simulation and the bench in gatesim); top chains of 8,206 to 8,215 flops through the tiles in order 0, 5, 2, 7, 4, 1, 6, 3, the phase-3 register and a segment of 541 or 542 top flops, shifted through on the placed top | `make scan-sim-tile`, tile sign-off; `make scan-sim-top SIM_TOP_ODB=.../3_place.odb` |
+| scan | eight balanced chains a tile; eight top chains in phase order | tile chains of 958 and 959 flops, shifted through on the routed netlist (own simulation and the bench in gatesim); top chains of 8,206 to 8,215 flops through the tiles in order 0, 5, 2, 7, 4, 1, 6, 3, the phase-3 register and a segment of 541 or 542 top flops, shifted through on the routed top (every flop compared), and 136 functional cycles equal under two scan seeds | `make scan-sim-tile`, tile sign-off; `make scan-sim-top` on top-route-2 |
 | four-state | no control output unknown after reset | tile 2,596 checks and top 7,464 checks pass on the synthesized netlists | `make four-state-tile`, `make four-state-top` |
-| insertion | 350 ps in a tile, 595 ps from the top root | tile 358.8 ps (miss); top about 660 to 680 ps to its registers and the tiles' mean at placement (miss) | `make check-targets-tile`; top-cts-4 |
-| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | tile 53.8 ps; tile clock pins at the top within 28 ps of each other at placement | `make check-targets-tile`; top-cts-4 |
-| IR drop | 3% per rail at 1.25x the heavier load, tile share 0.4% at 1.0x | tile: within 0.4% at the workload's 10.95 mW in sign-off; the heavier load is the functional workload (10.99 mW from its activity on the routed netlist, against 7.19 mW for random fill in shift), and at 1.25x of it VDD drops 0.30% and VSS 0.20% (limit 0.5%) | tile sign-off, `make check-targets-tile` |
-| hold buffers | under 8% of cell area | tile 0% (not repaired in tile-route-1), 4.5% in tile-cts-v3; top 6.3% in top-cts-4 | `make check-targets-tile`; `runs/07-top-tree-balance.rst` |
-| SLVT | at most 25% of cells | tile 7.94% | `make check-targets-tile` |
+| insertion | 350 ps in a tile, 595 ps from the top root | tile 358.8 ps, v4 359.2 ps (miss); top 680.0 ps to its own registers and 725.9 ps to the tiles' (miss), tile clock pins at 332.6 to 367.1 ps | `make check-targets-tile`; `make check-targets-top` on top-route-2 |
+| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | tile 53.8 ps; linked tiles' port registers 61.6 ps | `make check-targets-tile`; `make check-targets-top` on top-route-2 |
+| IR drop | 3% per rail at 1.25x the heavier load, tile share 0.4% at 1.0x | tile: within 0.4% at the workload's 10.95 mW in sign-off; the heavier load is the functional workload (10.99 mW from its activity on the routed netlist, against 7.19 mW for random fill in shift), and at 1.25x of it VDD drops 0.30% and VSS 0.20% (limit 0.5%). Top (miss): 3.01% and 3.03% in sign-off against its 2%; func 101.66 mW against shift 64.79 mW, and at 1.25x VDD 4.76% and VSS 5.01% (limit 2.5%), 5.06% and 5.21% with the tile's share (limit 3%) | tile sign-off, `make check-targets-tile`; top sign-off, `make check-targets-top` on top-route-2 |
+| hold buffers | under 8% of cell area | tile 0% (not repaired in tile-route-1), v4 5.03%; top 8.29% (4,046 cells, miss) | `make check-targets-tile`; `make check-targets-top` on top-route-2 |
+| SLVT | at most 25% of cells | tile 7.94%, v4 9.96%; top 1.22% | `make check-targets-tile`; `make check-targets-top` on top-route-2 |
 
 ## RTL freeze
 
 The RTL is frozen at commit `33936a0`: later RTL changes need a reason from
-a report, a review or a failing test. The tile outline is 143.10 x 71.55 um
+a report, a review or a failing test. Two have been made since, both to the
+assertions alone and both for the top's gatesim (`runs/09-top-signoff.rst`):
+the tiles' checks start after a reset of the three cycles that the interface
+specification asks (`09ee294`), and stop during a scan shift (`fc41815`). The tile outline is 143.10 x 71.55 um
 and the die is 620.84 x 261.63 um, 162,430 um2, which can join the limits as
 a goal.
 
 ## Open items
 
-Every miss of the tile's sign-off run, and of the own target scripts,
-stands in `signoff/pending` with its figure. The main ones:
+Every miss of both sign-off runs and of the own target scripts stands in
+`signoff/pending` with its figure. The main ones:
 
-- The top's detailed routing, GDS, sign-off run, flat timing, own target
-  scripts and scan simulation on the final netlist.
-- Tile timing. The routed tile misses setup by 55.9 ps and hold by 75.6 ps.
-  The next pass takes the tree of tile-cts-v3: the stock tree with its delay
-  buffers, which keep the ungated registers level with the gated ones, setup
-  repair, then a delay cell in front of each hold miss. A tree without the
-  delay buffers left the ungated registers 100 ps early, and the resizer's
-  hold repair stalled on both trees.
-- The 26 vout_tready inputs at the top. Their window between the tile's
-  setup need and the hold miss at FF is narrower than any delay cell, so
-  the tile must take up part of the hold on its video inputs.
-- Insertion delay at both levels. The top's spine tree takes about 530 ps
-  over 4,193 registers.
-- The top's loads for the IR target: the activity flow (`make
-  activity-top`) was tried only on the top's global routing. There the top's
-  own cells read 7.19 mW in shift, the same figure as a tile's, which needs
-  a look on the final netlist.
+- Top timing and slew. The top has no repair after global routing, so the
+  placement's long-wire repeaters reach 0.70 ns of slew and the
+  configuration write data misses setup across the die by 55.8 ps. In shift,
+  the stagger's phase-3 chain delays scan_clk by 5.03 ns at sign-off SS
+  against the plan's 3.75 ns, so the phase-3 top register launches after
+  the next phase-0 edge (setup -603.7 ps into the phase-0 segment).
+- Top IR drop: 3.0% against 2% in sign-off, fed at 12 pin shapes on M9 per
+  rail. The grid needs more feed points or wider straps.
+- Tile setup. The committed flow (trial v4) misses setup by 15.6 ps on 37
+  endpoints in sign-off, on paths from registers behind the tree's delay
+  buffers to registers behind a clock gate, whose branch reads 57 ps
+  shorter on the global routes. The top is to be rebuilt on this tile.
+- The stagger's phase-3 delay (5.03 ns at sign-off SS against the plan's
+  3.75 ns) and the flat shift check, which still times functional inputs
+  that scan_en deselects.
+- An ECO step on the routed database: the first attempt made the detailed
+  router route every net again over the kept wires
+  (`runs/10-tile-route-repair.rst`); it is not in the flow.
+- Insertion delay at both levels, and the top's hold-cell share (8.29%).
+  The die's video inputs take most of the top's hold cells; the tile's
+  flow now holds 60 ps of that margin, which takes effect when the top is
+  built on the next tile.
 
 ## Layout of the repository
 
