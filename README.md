@@ -52,9 +52,11 @@ global-route setup from -196.6 to -24.0 ps and its slew violations from 139
 to 32. The top's clock insertion, IR drop and hold-cell share miss their
 targets.
 
-`make ci` passed in a clean clone on commit `621d7f4` (`ci: 6 passed, 0
-failed`); see the runs table for later clean-clone runs. Each figure below
-names its run, and runs/runs.rst gives each run's commit.
+`make ci` passed in a clean clone on commit `fc41815` (`ci: 6 passed, 0
+failed`), the last commit that changed the RTL or a check that CI runs.
+Each figure below names its run, and runs/runs.rst gives each run's
+commit: tile-route-1 (flow of `26a2677`), top-route-2 (flow of `b27d8df`,
+net names and final at `f595fe3`) and trial v4 (`a634c98`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -140,11 +142,16 @@ present.
 | `make ci` | the test command: RTL, benches, coverage and mutants of both levels, the tile through placement with its early sign-off and the floorplan and scan rules, and the top's early sign-off on its synthesized netlist |
 | `make signoff` | both levels to GDS, the tile's views, sign-off of each level, flat timing in both modes at SS and FF, and `make own-checks` |
 | `make own-checks` | floorplan rules, target scripts, four-state and scan simulations, on the final databases |
-| `make tile-final`, `make tile-views` | the tile to GDS, and its views for each corner |
+| `make tile-final`, `make tile-views` | the tile to GDS, and its views for each corner; `TILE_VARIANT=name` builds a trial in a flow variant of its own |
 | `make top-route`, `make top-final` | the top to routing and to GDS on the routed tile's views |
 | `make activity-tile`, `make activity-top` | switching activity of the functional workload and of random scan fill on the final netlists, for the power and IR targets |
 | `make check-targets-selftest`, `make *-broken` | each own check on a bad input, where it must fail |
 | `python3 model/make_cases.py` | writes the top bench's cases into `tests/cases/` |
 
 `build/` may be a link to a cache folder. Every stage is rebuilt from the
-committed files when its inputs' content changes.
+committed files when its inputs' content changes. A sign-off run of a
+trial takes its results folder on the command line (`signoff run
+signoff/xbar_tile.toml -D results=build/xbar_tile/results/asap7/xbar_tile/NAME
+--out build/signoff/xbar_tile.NAME`). The top's scan simulation on its routed
+netlist took 13 minutes beside two sign-off runs, and hit its 900 s limit
+beside more; on a loaded machine raise the limit (`SIM_TIMEOUT=3000`).
