@@ -170,3 +170,40 @@ both corners loaded:
 
 The hook is now in the top's flow (``flow/top/route.mk``), so the next
 build of the top runs it; the detailed routing of this trial was not run.
+
+Flat timing
+-----------
+
+``make flat-timing`` (``sta`` with the top's and every tile's final
+netlist and parasitics from the sign-off runs), which now runs every case
+and fails at the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - setup (ps)
+     - hold (ps)
+   * - func SS
+     - -87.2
+     - -27.7
+   * - func FF
+     - +237.4
+     - -23.5
+   * - shift SS
+     - -603.7
+     - -1,173.2
+   * - shift FF
+     - +970.5
+     - -528.3
+
+The first shift run read hold at -4,886.1 ps (SS) and -2,220.1 ps (FF), from
+the spine's phase-0 registers into the D pins of tile 3's registers. The
+shift constraints cut those paths -to the tiles' functional input pins,
+which are hierarchical in the flat netlist and end no path;
+``scripts/flat_shift.sdc`` gives the same cut as -through. What is left in
+shift is the stagger's phase 3 (setup) and the scan_out ports (hold), whose
+budget counts from the mean clock arrival, which the flat netlist takes
+over the staggered tiles' registers as well (1.93 ns); that one is not
+resolved.
+

@@ -119,4 +119,5 @@ The own targets on v4 (``make check-targets-tile`` with v4's results and
 its own activity from ``make activity-tile`` on v4's netlist): insertion
 359.2 ps against 350 (fail), skew 53.1 ps, utilization 57.98% routed, hold
 cells 5.03% of the cell area, SLVT 9.96%; power func 11.32 mW, shift
-7.44 mW.
+7.44 mW; IR at 1.25 times func (14.15 mW): VDD 0.34%, VSS 0.21% against
+0.5%. The script fails on insertion alone.

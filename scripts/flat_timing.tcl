@@ -47,6 +47,11 @@ for { set tile 0 } { $tile < 8 } { incr tile } {
 
 set ::clock_tree_built 1
 read_sdc constraints/xbar_top.$mode.sdc
+# The shift constraints cut paths at the tiles' pins, which are hierarchical
+# here (scripts/flat_shift.sdc)
+if { $mode eq "shift" } {
+  read_sdc [file join [file dirname [info script]] flat_shift.sdc]
+}
 if { [info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne "" } {
   read_sdc $::env(EXTRA_SDC)
 }

@@ -61,7 +61,7 @@ net names and final at `f595fe3`) and trial v4 (`a634c98`).
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | tile-route-1: setup -55.9 ps (256 endpoints), hold -75.6 ps at SS and -44.6 ps at FF, both modes. Committed flow (trial v4): setup -15.6 ps (37 endpoints), hold met (+3.5 ps) | tile sign-off (`runs/06-tile-signoff.rst`); v4 sign-off (`runs/10-tile-route-repair.rst`) |
-| clock, top | 1.0 GHz at SS | sign-off: setup -55.8 ps in func (2 endpoints) and -603.7 ps in shift (8); hold -16.3 ps in func at FF (19) and -60.5 ps in shift at SS (40). Flat timing: func setup -87.2 ps (SS), hold -27.7 ps (SS) and -23.5 ps (FF); shift setup -603.7 ps, hold -4,886.1 ps on paths the flat script does not yet cut | top-route-2, `runs/09-top-signoff.rst`; `make flat-timing` |
+| clock, top | 1.0 GHz at SS | sign-off: setup -55.8 ps in func (2 endpoints) and -603.7 ps in shift (8); hold -16.3 ps in func at FF (19) and -60.5 ps in shift at SS (40). Flat timing: func setup -87.2 ps (SS), hold -27.7 ps (SS) and -23.5 ps (FF); shift setup -603.7 ps, hold -1,173.2 ps at the scan_out ports against a mean arrival that the flat netlist takes over every phase | top-route-2, `runs/09-top-signoff.rst`; `make flat-timing` |
 | throughput | 12.0 Gb/s on the slowest output | 12.019 Gb/s (top workload), 12.0 (tile workload) | `make ci`, tile sign-off |
 | benches, coverage, mutants | every run passes; 90% of lines and branches; mutants 26 of 30 and 14 of 20 | top 12 runs and an extra bench, tile 9 runs; 100% of lines and branches at both levels; 30 of 30 and 20 of 20 at both levels | `make ci`, tile sign-off |
 | tile size | about 27,000 cells | 32,834 cells at depth 4 (synthesis) | tile sign-off |
@@ -103,8 +103,8 @@ Every miss of both sign-off runs and of the own target scripts stands in
   buffers to registers behind a clock gate, whose branch reads 57 ps
   shorter on the global routes. The top is to be rebuilt on this tile.
 - The stagger's phase-3 delay (5.03 ns at sign-off SS against the plan's
-  3.75 ns) and the flat shift check, which still times functional inputs
-  that scan_en deselects.
+  3.75 ns), and the flat shift check's port budgets, which count from a
+  mean clock arrival taken over the staggered tiles' registers too.
 - An ECO step on the routed database: the first attempt made the detailed
   router route every net again over the kept wires
   (`runs/10-tile-route-repair.rst`); it is not in the flow.
