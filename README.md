@@ -52,8 +52,9 @@ global-route setup from -196.6 to -24.0 ps and its slew violations from 139
 to 32. The top's clock insertion, IR drop and hold-cell share miss their
 targets.
 
-`make ci` passed in a clean clone on commit `fc41815` (`ci: 6 passed, 0
-failed`), the last commit that changed the RTL or a check that CI runs.
+`make ci` passed in clean clones on commits `fc41815` and `d46d7fc` (`ci:
+6 passed, 0 failed`); later commits change only the records, the README,
+the pending list and the flat-timing script, which CI does not run.
 Each figure below names its run, and runs/runs.rst gives each run's
 commit: tile-route-1 (flow of `26a2677`), top-route-2 (flow of `b27d8df`,
 net names and final at `f595fe3`) and trial v4 (`a634c98`).
