@@ -210,15 +210,25 @@ that decided something are beside this table.
      - not read
      - 10-tile-route-repair
    * - tile-v4 (trial)
-     - a634c98
-     - detailed route running at this commit
-     - -22.5 (global routes, after repair)
-     - -159.8
-     - -18.0 (4 endpoints)
+     - a634c98; net names and final at f595fe3's step
+     - GDS, views, sign-off
+     - -15.6 (sign-off, func SS; -22.5 on the global routes)
+     - -24.5 (flow)
+     - +3.5 (sign-off)
      - 0
-     - 1,680 after the second pass
-     - not read; 3,582 hold cells
+     - 0 router violations after five passes; drc passed (36 windows)
+     - 5,714 um2, hold cells 5.03% (3,582)
      - 10-tile-route-repair
+   * - top-grtfix (trial)
+     - b27d8df's flow with flow/top/grt_post.tcl (7af881f)
+     - global route with repair
+     - -24.0 (global routes; -196.6 before)
+     - not read
+     - -2.0
+     - 0
+     - not run
+     - 417 more hold cells
+     - 09-top-signoff
    * - tile-eco (trial)
      - a634c98 with the ECO step, on tile-route-1
      - ECO detailed route stopped at 30% of its first pass
