@@ -64,7 +64,9 @@ commit 8e58f6e's sign-off configuration with the flow results above.
        into the phase-0 segment. The stagger's phase-3 chain delays
        scan_clk by 5.03 ns at sign-off SS (0.16 to 5.19 ns in the path
        report) against the plan's 3.75 ns, so phase 3 launches after the
-       next phase-0 edge. Shift hold: ``pending_data`` to ``cfg_wdata``,
+       next phase-0 edge. Each phase's chain is 86 INVxp33 stages
+       (``scan_phase_delay``), planned at 14.5 ps a stage before wiring;
+       the routed stages read about 19.5 ps each at sign-off SS. Shift hold: ``pending_data`` to ``cfg_wdata``,
        not yet read further
    * - electrical
      - slew over 0.32 ns on 222 pins at SS, up to 0.70 ns
