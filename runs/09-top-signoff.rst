@@ -66,7 +66,7 @@ commit 8e58f6e's sign-off configuration with the flow results above.
        report) against the plan's 3.75 ns, so phase 3 launches after the
        next phase-0 edge. Each phase's chain is 86 INVxp33 stages
        (``scan_phase_delay``), planned at 14.5 ps a stage before wiring;
-       the routed stages read about 19.5 ps each at sign-off SS. Shift hold: ``pending_data`` to ``cfg_wdata``,
+       the routed stages read about 19 ps each at sign-off SS. Shift hold: ``pending_data`` to ``cfg_wdata``,
        not yet read further
    * - electrical
      - slew over 0.32 ns on 222 pins at SS, up to 0.70 ns
