@@ -37,9 +37,12 @@ changed it. Bench runs are named ``BENCH:RUN``, where ``top`` is
        register: about -1.3 ns of setup, and a multicycle fails hold at FF.
      - The first top register of each chain is on phase 3, so the step to
        phase 0 is flop to flop. The delay chains use inverting stages.
-     - Shift-mode timing at SS and FF at the top and flat (not run yet:
-       the top's routed database is still to come); ``make scan-sim-top``
-       shifts through every top chain across the staggered phases
+     - Shift-mode timing at SS and FF at the top and flat, run on the
+       routed top (top-route-2): the step from the phase-3 register to phase
+       0 misses setup by 603.7 ps, because the stagger's phase 3 reads 5.03
+       ns at SS against 3.75 (open, ``runs/09-top-signoff.rst``);
+       ``make scan-sim-top`` shifts through every top chain across the
+       staggered phases, and passes on the routed top
    * - R4
      - high
      - In shift the top timed functional paths into tiles on other phases:
@@ -127,8 +130,8 @@ changed it. Bench runs are named ``BENCH:RUN``, where ``top`` is
        an untimed change, and half a transfer can survive.
      - Both assertion and release pass a three-stage synchroniser of plain
        flops; a reset pulse lasts at least three clock periods.
-     - ``top:resets``; the crossings check at the top's sign-off (not run
-       yet)
+     - ``top:resets``; the crossings check at the top's sign-off, which
+       passes on the routed top with the reset scheme listed
    * - S6
      - medium
      - The all-or-nothing allocator can starve a multicast whose outputs
