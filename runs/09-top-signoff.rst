@@ -209,3 +209,16 @@ budget counts from the mean clock arrival, which the flat netlist takes
 over the staggered tiles' registers as well (1.93 ns); that one is not
 resolved.
 
+Second whole run
+----------------
+
+``signoff run signoff/xbar_top.toml -j 8 --out build/signoff/xbar_top.run2``
+on the same databases, with commit 4e91d61's configuration and RTL (tile
+sign-off repeated on the present RTL first). DRC took 4,394 s on 335
+windows. Every check passes or is on the pending list::
+
+   SIGNOFF OPEN xbar_top (not signed off): 26 passed; open: ir, slack,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The figures agree with the first run's record within 2% (record 20 of 20).
+

@@ -41,12 +41,12 @@ meets hold at every corner in both modes in sign-off and misses setup by
 takes it as the tile and builds the top on its views.
 
 The top (top-route-2, on tile-route-1's views) routed clean in six passes
-once the trunk rule was on M6 and M7 only, and its first whole sign-off run
-(`runs/09-top-signoff.rst`) fails slack, electrical, IR, gatesim,
-structure, crossings and levels. Structure, crossings and gatesim pass in
-later runs of those checks on the same database, after configuration fixes
-and two changes to the tiles' RTL assertions; levels is open once the
-tile's run is repeated on the present RTL. Slack, slew and IR stay open. A
+once the trunk rule was on M6 and M7 only. Its first whole sign-off run
+(`runs/09-top-signoff.rst`) failed slack, electrical, IR, gatesim,
+structure, crossings and levels; after configuration fixes and two changes
+to the tiles' RTL assertions, a second whole run on the same databases
+(commit `4e91d61`) gives SIGNOFF OPEN: 26 checks pass, and IR, slack,
+electrical (slew) and levels (the tile's open slack) are open. A
 repair on the global routes, now in the top's flow, took the trial's
 global-route setup from -196.6 to -24.0 ps and its slew violations from 139
 to 32. The top's clock insertion, IR drop and hold-cell share miss their
