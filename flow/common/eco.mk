@@ -24,11 +24,14 @@ ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/hold_
 # round did not close it at sign-off. Hold takes a
 # margin of 5 ps only, because about 200 of tile v4's endpoints sat between
 # 5 and 10 ps and each would cost a cell.
+# Sign-off's modes drive every input with BUFx2, clk too, and the ECO times
+# with the same driver on the clock ports (eco.tcl)
+export ECO_CLOCK_DRIVER ?= BUFx2_ASAP7_75t_R
 export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN ?= 25
 export ECO_HOLD_MARGIN ?= 5
 export ECO_SETUP_GUARD ?= 30
-ECO_SETTINGS := ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ECO_SETTINGS := ECO_CLOCK_DRIVER=$(ECO_CLOCK_DRIVER) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD)
 
 # Tile

@@ -2,6 +2,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
 set_propagated_clock [all_clocks]
+
+# The clock ports' driver
+#
+# The flow's constraints leave the clock ports without a driving cell, since
+# the level's timing views are written from them and a driver there would be
+# counted into every arc. Sign-off's modes drive every input, clk too, with
+# ECO_CLOCK_DRIVER. Its early and late delays then differ at the port (28.0
+# against 35.3 ps on tile-route-3 at SS), and no reconvergence credit is
+# given for it on a port path, so sign-off read setup about 11 ps worse than
+# the flow and found a hold miss at scan_in that the flow did not see. The
+# ECO times with the same driver, in this session only.
+if { [info exists ::env(ECO_CLOCK_DRIVER)] && $::env(ECO_CLOCK_DRIVER) ne "" } {
+  set data_inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
+  set clock_ports {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] ni $data_inputs } {
+      lappend clock_ports $port
+    }
+  }
+  if { [llength $clock_ports] == 0 } {
+    utl::error FLW 914 "ECO_CLOCK_DRIVER is set, but no input is a clock"
+  }
+  set_driving_cell -lib_cell $::env(ECO_CLOCK_DRIVER) -pin Y $clock_ports
+  utl::report "ECO: clock ports driven by $::env(ECO_CLOCK_DRIVER):\
+    [join [lmap port $clock_ports { get_full_name $port }]]"
+}
 source $::env(FLOW_COMMON_DIR)/hold_fix.tcl
 
 set block [ord::get_db_block]
@@ -106,7 +132,15 @@ while { $round < $::env(ECO_ROUNDS) && ($setup_misses + $electrical_misses > 0
 
   # Slew, capacitance and setup
   repair_design -verbose
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  #
+  # Buffer removal stays off. On a routed database the resizer builds each
+  # net's tree from its routes, and removing a buffer joins two nets whose
+  # routes it could not join: a second round on tile-route-3's ECO result
+  # stopped at its first move with RSZ-0074 (a route that reached one of
+  # two sinks, on a net driving a placement buffer), with or without the
+  # routing guides kept in the database and after a full global route.
+  # Without buffer removal the same repair went on.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 
   # Every cell that the repair left alone is locked, so that legalization
   # moves only the new and resized cells and their neighbours keep their wires

@@ -31,3 +31,25 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 utl::report "Slew violations after the repair: [sta::max_slew_violation_count]"
+
+# A second pass over the new routes
+#
+# The hold cells, their legalization and the routes that followed took
+# back what the first pass gained: on the top trial over the tile's
+# tree-stage views, setup went from +0.3 to -30.7 ps (two endpoints) and 25
+# slew misses came back on the read-back multiplexers' drivers. Slew and
+# setup are repaired once more on the routes that the hold cells left;
+# the setup repair keeps the flow's hold margin.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper -setup -repair_tns 0 -max_iterations 150
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_2.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+utl::report "Slew violations after the second pass: [sta::max_slew_violation_count]"
