@@ -31,7 +31,8 @@ ci-top-function:
 
 # The tile through placement, its constraints and taps, and the floorplan rules
 ci-tile-flow: tile-place
-	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/xbar_tile.early
+	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) -D results=$(TILE_RESULTS) \
+	  --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/xbar_tile.early
 	$(MAKE) --no-print-directory check-floorplan-tile
 
 check-floorplan-tile:
@@ -65,11 +66,11 @@ FLAT_CASES := func-SS func-FF shift-SS shift-FF
 
 .PHONY: signoff signoff-tile signoff-top flat-timing own-checks
 
-signoff-tile: tile-views
-	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS)
+signoff-tile: $(TILE_FINAL_VIEWS)
+	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) -D results=$(TILE_FINAL)
 
 signoff-top: top-final signoff-tile
-	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_DIR)
 
 # Every case runs, and the target fails at the end if any case failed
 flat-timing:

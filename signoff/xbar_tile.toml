@@ -2,10 +2,10 @@
 include = "signoff/xbar_tile.limits.toml"
 design = "designs/xbar_tile.json"
 
-# The flow's results; a trial in a flow variant is judged with
-# -D results=build/xbar_tile/results/asap7/xbar_tile/NAME
+# The signed-off tile, the base build after the ECO stage; a trial in a
+# flow variant is judged with -D results=build/xbar_tile/results/asap7/xbar_tile/NAME
 [vars]
-results = "build/xbar_tile/results/asap7/xbar_tile/base"
+results = "build/xbar_tile/results/asap7/xbar_tile/base_eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

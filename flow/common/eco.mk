@@ -42,6 +42,10 @@ TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_ECO_VARIANT)
 TILE_ECO_STAMPS := $(TILE_WORK)/stamps/$(TILE_ECO_VARIANT)
 TILE_ECO_ORFS := export ECO_PRE_REPAIR_TCL=$(TILE_ROOT)/flow/tile/eco_clock_gates.tcl; $(TILE_LATE) FLOW_VARIANT=$(TILE_ECO_VARIANT)
 TILE_ECO_LIBS := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_ECO_RESULTS)/xbar_tile_$(corner).lib)
+# The signed-off tile's views (tile.mk's TILE_FINAL), which the slow view's
+# step writes with its abstract
+TILE_FINAL_VIEWS := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_FINAL)/xbar_tile_$(corner).lib) \
+  $(TILE_FINAL)/xbar_tile_latency.txt
 
 .PHONY: tile-eco tile-eco-views
 

@@ -18,6 +18,11 @@ TILE_THREADS ?= 8
 TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_VARIANT)
 TILE_STAMPS := $(TILE_WORK)/stamps$(if $(filter base,$(TILE_VARIANT)),,/$(TILE_VARIANT))
 TILE_SDC ?= constraints/xbar_tile.flow.sdc
+# The signed-off tile: the routed base build after the ECO stage
+# (flow/common/eco.mk, variant NAME_eco of the build NAME). The top, sign-off,
+# the own checks and the hand-off read it.
+TILE_FINAL_VARIANT ?= $(TILE_VARIANT)_eco
+TILE_FINAL := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
 
 # The platform sets DONT_USE_CELLS unconditionally, so its list and DFFHQx4 go
 # on the command line. DFFHQx4 has no scan twin.

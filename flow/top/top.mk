@@ -18,9 +18,9 @@ TOP_SDC ?= constraints/xbar_top.flow.sdc
 
 # Tile views
 #
-# The top reads the routed tile's views, each written by the tile flow in a
-# session of its own (tile.mk), and its mean clock latency.
-TOP_TILE_VARIANT ?= base
+# The top reads the signed-off tile's views (the ECO's result, eco.mk), each
+# written in a session of its own, and its mean clock latency.
+TOP_TILE_VARIANT ?= $(TILE_FINAL_VARIANT)
 TOP_TILE_DIR := build/xbar_tile/results/asap7/xbar_tile/$(TOP_TILE_VARIANT)
 TOP_TILE_LEF := $(TOP_TILE_DIR)/xbar_tile.lef
 TOP_TILE_LIB := $(TOP_TILE_DIR)/xbar_tile_slow.lib

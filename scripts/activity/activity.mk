@@ -57,7 +57,7 @@ define activity_netlist
 endef
 
 # Tile
-ACTIVITY_TILE_ODB ?= build/xbar_tile/results/asap7/xbar_tile/base/6_final.odb
+ACTIVITY_TILE_ODB ?= $(TILE_FINAL)/6_final.odb
 ACTIVITY_TILE_OUT := $(ACTIVITY_OUT)/xbar_tile
 ACTIVITY_TILE_NETLIST := $(ACTIVITY_TILE_OUT)/netlist.v
 ACTIVITY_TILE_RTL := $(call activity_files,designs/xbar_tile.json,files)

@@ -15,15 +15,15 @@ handoff_flow_corner = $(patsubst SS,slow,$(patsubst TT,typical,$(patsubst FF,fas
 
 # Results folders
 #
-# By default the views come from the base build, and the flow brings its
-# results up to date first. A folder given on the command line is read as
+# By default the views come from the signed-off builds (the tile's ECO
+# result), and the flow brings them up to date first. A folder given on the command line is read as
 # it stands, and then no flow rule runs (HANDOFF_TILE_RESULTS=.../v4).
 handoff_given = $(filter command line environment%,$(origin $(1)))
-HANDOFF_TILE_FLOW := $(if $(call handoff_given,HANDOFF_TILE_RESULTS),,$(TILE_RESULTS)/6_final.gds \
-  $(TILE_VIEW_LIBS) $(TILE_RESULTS)/xbar_tile.lef)
+HANDOFF_TILE_FLOW := $(if $(call handoff_given,HANDOFF_TILE_RESULTS),,$(TILE_FINAL)/6_final.gds \
+  $(TILE_FINAL_VIEWS))
 HANDOFF_TOP_FLOW := $(if $(call handoff_given,HANDOFF_TOP_RESULTS),,$(TOP_RESULTS)/6_final.gds \
   $(TOP_TILE_DIR)/xbar_tile_typical.lib)
-HANDOFF_TILE_RESULTS ?= $(TILE_RESULTS)
+HANDOFF_TILE_RESULTS ?= $(TILE_FINAL)
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 # The tile views that the top was built on
 HANDOFF_TOP_TILE_RESULTS ?= $(TOP_TILE_DIR)

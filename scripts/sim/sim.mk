@@ -18,7 +18,8 @@ SIM_WORK ?= build/sim
 SIM_TILE_RESULTS ?= build/xbar_tile/results/asap7/xbar_tile/base
 SIM_TILE_SYNTH ?= $(SIM_TILE_RESULTS)/1_2_yosys.v
 SIM_TILE_SYNTH_ODB ?= $(SIM_TILE_RESULTS)/1_synth.odb
-SIM_TILE_ODB ?= $(SIM_TILE_RESULTS)/6_final.odb
+# The routed netlist is the signed-off tile's (the ECO's result)
+SIM_TILE_ODB ?= $(TILE_FINAL)/6_final.odb
 SIM_TILE_CHAINS ?= $(SIM_WORK)/xbar_tile/xbar_tile.chains
 
 SIM_TOP_RESULTS ?= build/xbar_top/results/asap7/xbar_top/base

@@ -11,10 +11,11 @@ TARGETS_OUT ?= build/targets
 TARGETS_THREADS ?= 4
 
 # Databases and constraints
-TARGETS_TILE_RESULTS ?= build/xbar_tile/results/asap7/xbar_tile/base
+# The signed-off tile (the ECO's result); its floorplan is the base build's
+TARGETS_TILE_RESULTS ?= $(TILE_FINAL)
 TARGETS_TILE_ODB ?= $(TARGETS_TILE_RESULTS)/6_final.odb
 TARGETS_TILE_SPEF ?= $(TARGETS_TILE_RESULTS)/6_final.spef
-TARGETS_TILE_FLOORPLAN_ODB ?= $(TARGETS_TILE_RESULTS)/2_floorplan.odb
+TARGETS_TILE_FLOORPLAN_ODB ?= $(TILE_RESULTS)/2_floorplan.odb
 TARGETS_TILE_FUNC_SDC ?= constraints/xbar_tile.func.sdc
 TARGETS_TILE_SHIFT_SDC ?= constraints/xbar_tile.shift.sdc
 
