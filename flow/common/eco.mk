@@ -88,7 +88,19 @@ TOP_ECO_VARIANT ?= $(TOP_ECO_FROM)_eco
 TOP_ECO_SOURCE := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO_VARIANT)
 TOP_ECO_STAMPS := $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)
-TOP_ECO_ORFS = $(TOP_LATE) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+# The top's own settings, on the make command line of its ECO: sign-off read
+# its setup at +19.2 ps on top-route-4 (func SS) with the clock driver that
+# the ECO now times with, so a 10 ps margin leaves setup alone but for what
+# the slew repair costs; one round, since a round of the top costs about
+# as long as its first detailed routing pass.
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_ROUNDS ?= 1
+TOP_ECO_SETTINGS := $(subst ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN),$(ECO_SETTINGS))
+# Hold misses that only the shift mode shows are padded from a list
+# (flow/top/eco_hold_pins.txt), by the ECO's hook
+TOP_ECO_SCRIPTS := flow/top/eco_hold_pins.tcl flow/top/eco_hold_pins.txt
+TOP_ECO_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco_hold_pins.tcl; \
+  $(TOP_LATE) FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 
 .PHONY: top-eco
 
@@ -96,8 +108,8 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_STAMPS)/eco.inputs: FORCE
 	$(if $(filter $(TOP_ECO_FROM),$(TOP_ECO_VARIANT)),$(error the ECO would overwrite its own source variant $(TOP_ECO_FROM)))
-	$(call top_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TOP_ECO_SOURCE)/6_final.odb \
-	  $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(ECO_SETTINGS)")
+	$(call top_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) $(TOP_ECO_SOURCE)/6_final.odb \
+	  $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(TOP_ECO_SETTINGS)")
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_STAMPS)/eco.inputs
 	mkdir -p $(TOP_ECO_RESULTS)
