@@ -922,7 +922,35 @@ inputs'.
 
 The tile repairs setup once more on its global routes and tops up the hold cells
 there (``flow/tile/grt_post.tcl``), since the placement estimate reads the
-worst setup about 40 ps better than the global routes do.
+worst setup about 40 ps better than the global routes do. The top repairs
+slew and setup a second time on its global routes after its hold cells,
+which took back 31 ps of setup on a trial.
+
+Closure by ECO
+~~~~~~~~~~~~~~
+
+The last misses are closed on the routed database by a scripted ECO stage
+(``flow/common/eco.tcl``, ``make tile-eco`` and ``make top-eco``), each
+into a flow variant of its own that then runs the flow's final steps. A
+round extracts the database, repairs slew, capacitance and setup (to a
+margin: 25 ps at the tile, 10 ps at the top) and hold (5 ps) on the
+extraction, legalizes only the new and resized cells, routes globally and
+then in detail only the nets that changed, and extracts again. The stage
+times with the sign-off modes' driver on the clock ports: the flow's
+constraints leave clk undriven, because the timing views are written from
+them, and the driver's early and late delays at the port were the 11 ps
+between the flow's slack and sign-off's. It repairs without buffer removal,
+which cannot join the routes of a routed net. The signed-off tile is the
+base build's ECO result, ``base_eco``; the top, sign-off, the own checks
+and the hand-off read it.
+
+The flow times func alone, with clk and aclk from their own ports. In shift
+both trees take ``scan_clk`` through their muxes, so hold between the
+top's aclk and clk registers, and on the few bridge inputs that shift
+times, is seen only at sign-off. The top's ECO pads those endpoints from a
+list (``flow/top/eco_hold_pins.txt``), which a probe makes across the
+hierarchy on sign-off's netlists and parasitics
+(``scripts/probes/hold_list.tcl``).
 
 Sizes
 -----

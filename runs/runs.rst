@@ -290,3 +290,33 @@ that decided something are beside this table.
      - 5,140 after the first pass
      - not read
      - 13-tile-tree
+   * - tile-route-3 ECO (variant base_eco, the signed-off tile)
+     - c88cfa9
+     - ECO rounds 1 and 2, GDS, views, sign-off
+     - +8.7 (sign-off, both modes, three corners); +19.6 (flow's final report)
+     - 0 (sign-off)
+     - +3.0 (sign-off)
+     - 0
+     - 0 router violations (incremental: 38 min and 33 min)
+     - 5,826 (sign-off)
+     - 14-eco-closure
+   * - top-route-4 (on the tile's eco views; signed off on base_eco's)
+     - c88cfa9
+     - routed, GDS, sign-off
+     - +19.2 (sign-off, func SS); +20.2 (flow's final report)
+     - 0 (sign-off)
+     - -1.1 (func FF), -24.4 (shift FF) (sign-off)
+     - 0
+     - 0 router violations (5 passes, 2 h 06 min)
+     - see record
+     - 14-eco-closure
+   * - top-route-4 ECO (variant base_eco)
+     - a732c1e
+     - ECO round 1 repair; its detailed routing killed by the memory limit at 30% of its first pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 710 at 30% of the incremental pass
+     - not read
+     - 14-eco-closure

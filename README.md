@@ -10,72 +10,78 @@ route moves an output to its new source at that source's next frame start.
 
 ![Routed tile](runs/pictures/xbar_tile_route.png)
 
-The routed tile (143.10 x 71.55 um, tile-route-3), as drawn by the flow's
+The routed tile (143.10 x 71.55 um, tile-route-3, the ECO's base), as drawn by the flow's
 final report: the link pins along the spine edge at the top, the video pins
 along the bottom edge, configuration, scan and reset on the left edge.
 
 ## Status
 
-The design is not signed off. Each figure below names its run, and
-runs/runs.rst gives the commit of each run: tile-route-3 at `1c4df40`
-(the base build), the top trial on its tree-stage views at `1c4df40`.
+The tile is closed at sign-off in both modes; the top is not. Each figure
+below names its run, and `runs/runs.rst` gives the commit of each run: the
+tile's ECO result `base_eco` (tile-route-3 and two ECO rounds) at
+`c88cfa9`, the top top-route-4 at `c88cfa9` on the views of the tile's
+first ECO, signed off on `base_eco`'s.
 
-- **Tile (tile-route-3, the base build).** Clock gates are cloned to their
-  flop clusters, every gate is at least ICGx2, and the tree (BUFx12 to
-  BUFx24) puts the registers within 42 ps of each other at the tree stage.
-  Routed clean in five passes (57 min 53 s). Sign-off: setup misses by
-  28.8 ps on 131 endpoints at func SS (allocator and read slots into the
-  crossbar's link registers), shift hold by 0.5 ps on one scan input, and
-  the slew at the clock gates' test-enable pins reads up to 0.343 ns
-  against 0.32; the clock slew at TT, tile-route-2's miss, now passes.
-  24 checks pass, DRC, LVS, equivalence, gatesim, IR, benches, coverage
-  and mutants among them (`runs/13-tile-tree.rst`). The own targets
-  pass: insertion 315.8 ps, skew 51.6 ps, IR 0.43% at 1.25x.
-- **Tile ECO (variant `eco`).** One round of the scripted ECO stage on the
-  routed base (`make tile-eco-views TILE_ECO_FROM=base TILE_ECO_VARIANT=eco`,
-  setup margin 25 ps) routed incrementally to zero violations in 34 min and
-  took sign-off's setup to -7.3 ps on 6 endpoints and the test-enable slew
-  misses to none; the scan input's hold (-0.45 ps) stays. A second round on
-  its result stopped in its first repair move (RSZ-0074: the incremental
-  global routes of the ECO's database miss a pin). The ECO variant's
-  sign-off (`-D results=build/xbar_tile/results/asap7/xbar_tile/eco`):
-  `SIGNOFF FAIL xbar_tile (not signed off): 25 passed; failed: electrical,
-  record; open: slack`, electrical failing only on the pending row that
-  the base build still needs. The base build stays tile-route-3.
-- **Top.** Not built on tile-route-3's routed views yet. A trial on its
-  tree-stage views (`trial2`) placed the configuration bus registers at
-  their tile pins' centre and the spine's M5 back at 12.96 um: tile pins at
-  193 to 195 ps, the top's registers at 417 to 452 ps, 1,063 hold cells
-  after the tree, setup +0.3 ps on the global routes after the repair with
-  25 slew misses left (OA211 drivers of the read-back mux), and 2,433
-  violations at 70% of the first detailed-route pass (top-route-3: 6,101
-  after the whole pass). The last whole sign-off of the top was
-  top-route-2's (SIGNOFF OPEN, 26 passed; `runs/09-top-signoff.rst`),
-  whose build no longer exists.
-- **Repeatability.** The top's placement now repeats exactly, and gives
-  the same database at one thread and at four: the spine hook had sorted
-  cells by their handles' memory addresses (`runs/13-tile-tree.rst`).
-- **CI.** `make ci` passed in a clean clone on `964c472` (`ci: 6 passed,
-  0 failed`).
+- **Tile (`base_eco`).** The scripted ECO stage took the routed base build
+  tile-route-3 from setup -28.8 ps on 131 endpoints to none in two rounds
+  (271 and 73 cells changed, 55 hold cells), each routed incrementally to
+  zero violations. Its timing now matches sign-off's: the ECO drives the
+  clock port as sign-off's modes do, which was the 11 ps between the flow
+  and sign-off, and it repairs without buffer removal, which had stopped a
+  second round (RSZ-0074). Sign-off (`runs/14-eco-closure.rst`): setup
+  +8.7 ps and hold +3.0 ps over both modes and three corners, no slew,
+  capacitance or clock miss; the run failed only on the three pending rows
+  that had nothing left under them, which are removed. TILE-PASS-LINE The own
+  targets pass (`make check-targets-tile`): insertion 316.0 ps, skew
+  49.4 ps, IR 0.43% (VDD) and 0.41% (VSS) at 1.25x, hold cells 4.78%, SLVT
+  7.32%, utilization 51.66% at start and 58.66% routed.
+- **Top (top-route-4).** Built from synthesis on the routed tile's views:
+  tile clock pins at 190.6 to 195.0 ps and the top's registers at 394.1 to
+  430.2 ps against the tiles' registers' mean of 412.9 ps (tree stage, SS);
+  setup -1.2 ps on the global routes after a second repair pass; detailed
+  routing in five passes, 2 h 06 min, to zero violations. Sign-off (on the
+  tile's `base_eco` views and GDS): func setup +19.2 ps; LVS, DRC-free
+  routing, IR, gatesim, benches, coverage, equivalence, crossings and the
+  clock, sdc and exception checks pass. It misses on hold (-1.1 ps at func
+  FF on 2 endpoints; in shift down to -24.4 ps at FF on 15, scan joins
+  from the aclk registers into the clk registers that the flow, timing
+  func alone, does not see), slew (156 pins at SS up to 0.4725 ns against
+  0.32) and clock slew (63.8 ps against 60 at TT on 4 pins). TOP-DRC-LINE
+  Routed, the tile clock pins spread over 58 ps (232.0 to 289.9 ps, late
+  with derates, against 190.6 to 195.0 ps at the tree stage), so the
+  tiles' registers reach 605.9 ps against 595 and linked tiles' port
+  registers 100.06 ps of skew against 100 (`make check-targets-top`): the
+  trunk's branches were matched on the placement estimate, and need
+  matching again on the routes. The top's hold cells are 2.89% of its cell
+  area (was 8.29%) and its own registers reach 534.4 ps.
+  An ECO of the top with these edits listed (variant `base_eco`, `make
+  top-eco`) repaired and placed them in 78 s; its incremental
+  detailed-routing pass over the whole die had reached 30% after 26 min
+  when the machine's memory limit killed it, and it has not run again.
+- **Scan stagger** (`make check-stagger` on top-route-4): phases at 1.216,
+  2.447 and 3.661 ns at SS (within 5% of 1.25, 2.5 and 3.75), 0.794, 1.596
+  and 2.389 ns at TT, 0.562, 1.130 and 1.690 ns at FF; every phase join's
+  setup and hold met at all three corners.
+- **CI.** `make ci` passed in a clean clone on `3afb7bd` (`ci: 6 passed,
+  0 failed`); later commits change the top's ECO, the records and the docs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup -28.8 ps (131 endpoints, func SS), -7.3 ps (6 endpoints) after one ECO round; hold -0.5 ps in shift SS (one scan input), met in func | tile-route-3 sign-off; its ECO variant's sign-off |
-| clock, top | 1.0 GHz at SS | setup +0.3 ps and hold -11.0 ps on the global routes (flow's constraints), on the tile's tree-stage views | top trial2, global routing |
-| throughput | 12.0 Gb/s on the slowest output | 12.019 Gb/s (top workload), 12.0 (tile workload) | top bench on `5fa91b3`; tile-route-2 sign-off |
-| benches, coverage, mutants | every run passes; 90% of lines and branches | tile: 12 of 12 bench items, gatesim 18 of 18, coverage and mutants pass | tile-route-3 sign-off |
-| tile size | about 27,000 cells (restated to the synthesized 32,834 at depth 4) | 32,705 cells synthesized | tile-route-3 sign-off |
-| tile outline | at most 10,240 um2 | 143.10 x 71.55 um (10,239 um2), 51.66% at start, 58.57% routed | `make check-targets-tile` on tile-route-3 |
-| die | at most 162,500 um2 | 620.84 x 261.63 um (162,430 um2) | top-route-3 floorplan |
-| insertion | 350 ps in a tile, 595 ps from the top root | tile 315.8 ps (late arrival with derates); top: tile pins 193 to 195 ps, top registers at most 451.5 ps (placement estimate on the tile's tree-stage views) | `make check-targets-tile` on tile-route-3; top trial2 tree stage |
-| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | tile 51.6 ps; linked tiles not measured on a routed top yet | `make check-targets-tile` on tile-route-3 |
-| stagger | phases 1.25, 2.5, 3.75 ns at SS | 1.224, 2.459, 3.684 ns (placement estimate) | trial on v4's views, `make check-stagger` |
-| IR drop | 3% per rail at 1.25x the heavier load; tile 0.4% | tile 0.43% (VDD) and 0.41% (VSS) at 1.25x func (18.2 mW), against its share of 0.5% at 1.25x; sign-off's IR passes; top: not measured on the new grid yet | tile-route-3 sign-off and `make check-targets-tile` |
-| hold buffers | under 8% of cell area | tile 4.72%; top: 1,063 cells after the tree and 1,008 more on the global routes (trial2) | `make check-targets-tile` on tile-route-3; top trial2 |
-| SLVT | at most 25% of cells | tile 6.68% | `make check-targets-tile` on tile-route-3 |
+| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.7 ps, hold +3.0 ps over func and shift at SS, TT and FF | `base_eco` sign-off |
+| clock, top | 1.0 GHz at SS | func setup +19.2 ps; hold -1.1 ps at func FF, -24.4 ps in shift FF | top-route-4 sign-off |
+| throughput | 12.0 Gb/s on the slowest output | 12.0 (tile workload); top bench passes | `base_eco` and top-route-4 sign-off |
+| benches, coverage, mutants | every run passes; 90% of lines and branches | tile: 12 of 12 bench items, gatesim 18 of 18, coverage and mutants pass; top: 17 of 17 bench items, gatesim 24 of 24, coverage passes | `base_eco` and top-route-4 sign-off |
+| tile size | about 27,000 cells (restated to the synthesized 32,834 at depth 4) | 32,705 cells synthesized | `base_eco` sign-off |
+| tile outline | at most 10,240 um2 | 143.10 x 71.55 um (10,239 um2), 51.66% at start, 58.66% routed | `make check-targets-tile` on `base_eco` |
+| die | at most 162,500 um2 | 620.84 x 261.63 um (162,430 um2) | top-route-4 |
+| insertion | 350 ps in a tile, 595 ps from the top root | tile 316.0 ps (late arrival with derates); top: tiles' registers up to 605.9 ps (miss; tile clock pins at 232.0 to 289.9 ps routed, against 190.6 to 195.0 at the tree stage), top registers up to 534.4 ps | `make check-targets-tile` on `base_eco`; `make check-targets-top` on top-route-4 |
+| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | tile 49.4 ps; linked tiles' port registers 100.06 ps (miss by 0.06 ps) | as above |
+| stagger | phases 1.25, 2.5, 3.75 ns at SS | 1.216, 2.447, 3.661 ns; joins met at SS, TT and FF | `make check-stagger` on top-route-4 |
+| IR drop | 2% per rail at sign-off; 3% at 1.25x the heavier load with the tile's share; tile 0.5% at 1.25x | tile 0.43% (VDD) and 0.41% (VSS) at 1.25x func (18.2 mW); top: sign-off's IR passes; 1.54% (VDD) and 1.69% (VSS) at 1.25x func fed at the bumps, 1.97% and 2.09% with the tile's share | `make check-targets-tile` on `base_eco`; top-route-4 sign-off and `make check-targets-top` |
+| hold buffers | under 8% of cell area | tile 4.78%; top 2.89% | as above |
+| SLVT | at most 25% of cells | tile 7.32%; top 1.82% | as above |
 
-Every miss stands in `signoff/pending` with its figure. Each figure for
-the top that comes from top-route-2 says so there.
+Every miss stands in `signoff/pending` with its figure and run.
 
 ## RTL freeze
 
