@@ -103,7 +103,15 @@ Every other check passed, DRC, LVS, equivalence, gatesim (18 of 18),
 benches, coverage, mutants, IR and clocks among them. The three rows were
 removed from ``signoff/pending`` and the tile signed off again:
 
-TILE-PASS-RUN
+   PASS  electrical   13 of 13 items passed, 1167 s
+   PASS  slack        30 of 30 items passed, 1169 s
+   PASS  drc          3 of 3 items passed, 2745 s
+   PASS  clocks       10 of 10 items passed
+   figures: ... setup_slack_ns=0.008703 hold_slack_ns=0.002999 timed_endpoints=34222 ...
+   SIGNOFF PASS xbar_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+(``signoff run signoff/xbar_tile.toml -j 4 --record --out
+build/signoff/xbar_tile.pass``, 71 min beside the top's sign-off.)
 
 The own targets (``make check-targets-tile`` on ``base_eco``, activity of
 the workload and of random scan fill on its netlist)::
@@ -150,7 +158,85 @@ Detailed routing: 5,513, 537, 215, 2 and 0 violations after its passes,
 2 h 06 min 19 s (22.4 GB at most). The flow's final report: setup +20.24
 ps, one hold endpoint under the flow's constraints, 156 slew violations.
 
-FIGURES-TOP-SIGNOFF
+Sign-off (``signoff run signoff/xbar_top.toml --record``, tile views and
+GDS of ``base_eco``); the timing and electrical lines::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 156 pins over; worst _09563_/B 0.4725 ns (at most 0.32), _10079_/B 0.4596 ns (at most 0.32)
+           fail slew/func/TT: 23 pins over; worst wire28343/A 0.4067 ns (at most 0.32)
+           fail slew/func/FF: 10 pins over; worst wire28343/A 0.4043 ns (at most 0.32)
+           (shift: the same)
+   FAIL  slack        26 of 31 items passed
+           fail pending/setup/*: nothing fails under the pending row xbar_top:slack:setup/*: remove the row
+           fail hold/func/FF: -0.00108 ns (at least 0), ...u_spine_ingress.data_out[32]/QN to ...u_spine_middle.data_out[2]/SI; 2 of 14224 endpoints miss
+           fail hold/shift/SS: -0.011351 ns, u_config_bridge.request_toggle/QN to u_config_bridge.request_seen/D; 1 of 6816 endpoints miss
+           fail hold/shift/TT: -0.019169 ns, the same path; 9 of 6816 endpoints miss
+           fail hold/shift/FF: -0.024398 ns, u_axil_slave.axil_rdata[16]/QN to u_config_bridge.cfg_take[0]/SI; 15 of 6816 endpoints miss
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 63.806 ps (at most 60), g_source[7].g_target[6].g_link.u_spine_middle.data_out[22]/CLK; 4 of 4337 pins over
+   FAIL  ir           2 of 3 items passed
+           fail pending/drop/*: nothing fails under the pending row xbar_top:ir:drop/*: remove the row
+
+Worst setup over the modes and corners, from its reports: +19.2 ps at
+func SS, +216.7 ps at func TT, +287.1 ps at func FF, +219.6 ps in shift
+SS. The IR check passes on the bump-fed grid, and so do the checks below,
+each in full: lock, size, structure, design, placement, equiv, grid,
+crossings, parasitics, corners, rtl, macros, bench (17 of 17), lvs,
+exceptions, constrained, sdc, power, routing, coverage and gatesim (24 of
+24). Its DRC check, and the checks that follow it, had not ended when
+this record was written, so the run has no verdict here.
+
+The flow's slew repair on the global routes left 21 pins over, and the
+extraction of the routed top found 156: the detailed routes of the
+spine's long nets carry more capacitance than the global routes'
+estimate, and the top's flow has no repair after detailed routing but the
+ECO stage. The hold misses are of two kinds:
+
+* func FF, 2 endpoints (-1.1 and -0.6 ps): a spine scan join and
+  ``vout_tready[1]`` into ``u_tile0``, which the ECO's own view also found;
+* shift, 15 endpoints at FF: scan joins from the aclk registers of the AXI4-Lite
+  slave into the clk registers of the configuration bridge and the reset
+  synchronizer, five spine link registers between tiles 0 and 1 and 0 and
+  6, and the request synchronizer's first stage with three other bridge
+  inputs. The flow times func only, with clk and aclk from their own
+  ports; in shift both trees take ``scan_clk`` through their muxes.
+
+Own checks on top-route-4:
+
+* ``make check-stagger``: phases at 1.216, 2.447 and 3.661 ns at SS
+  (within 5% of 1.25, 2.5 and 3.75 ns), 0.794, 1.596 and 2.389 ns at TT,
+  0.562, 1.130 and 1.690 ns at FF; every phase join's setup and hold met at
+  all three corners.
+* ``make check-targets-top`` (it fails on two targets)::
+
+     INFO u_tile0_clk_pin_ps ... u_tile7_clk_pin_ps   280.18 270.58 232.01 250.50 232.52 232.78 289.90 264.76 ps
+     FAIL insertion_tile_registers_ps            605.85 ps  (limit <= 595 ps)
+     PASS insertion_top_registers_ps             534.38 ps  (limit <= 595 ps)
+     FAIL skew_linked_tiles_ps                   100.06 ps  (limit <= 100 ps)
+     PASS hold_buffer_area_pct                     2.89 %   (limit < 8 %)
+     PASS slvt_cells_pct                           1.82 %   (limit <= 25 %)
+     INFO func_power_mw                          134.04 mW  (tiles 8 x 14.584 mW)
+     INFO shift_power_mw                          67.11 mW
+     PASS VDD_drop_pct                             1.54 %   (limit <= 2.5 %), at 1.25 x func, fed at the bumps
+     PASS VSS_drop_pct                             1.69 %   (limit <= 2.5 %)
+     PASS VDD_drop_with_tile_pct                   1.97 %   (limit <= 3 %)
+     PASS VSS_drop_with_tile_pct                   2.09 %   (limit <= 3 %)
+
+  The tile clock pins were matched to 190.6 to 195.0 ps at the tree stage
+  on the placement estimate, and read 232.0 to 289.9 ps late with derates
+  on the routed top: 58 ps apart, and 39 ps between the two tiles of one
+  pair (u_tile6 and u_tile3). The trunks' branches need matching again on
+  the global routes, or their wires a model closer to the routed ones.
+* ``make flat-timing`` (both netlists, sign-off's parasitics): func SS
+  setup +13.7 ps and hold +20.4 ps; func FF setup +266.5 ps, hold -11.7 ps
+  (``vout_tready[1]`` into a reassembly register of u_tile0, -10.2 ps into
+  u_tile6: the tiles whose clock pins are latest); shift SS setup +219.6
+  ps, hold -11.4 ps (the request synchronizer, as at sign-off).
+  Shift FF: setup +969.9 ps, hold -24.4 ps (``u_axil_slave.axil_rdata[16]``
+  into ``u_config_bridge.cfg_take[0]``'s scan input, as at sign-off).
+  Flat and sign-off agree on each hold miss that both see, but for the
+  video input at FF, which flat timing reads 11 ps worse across the tile's
+  boundary than the tile's view does.
 
 The top's ECO
 -------------

@@ -16,7 +16,8 @@ along the bottom edge, configuration, scan and reset on the left edge.
 
 ## Status
 
-The tile is closed at sign-off in both modes; the top is not. Each figure
+The tile is signed off (`SIGNOFF PASS xbar_tile`, both modes); the top
+is not. Each figure
 below names its run, and `runs/runs.rst` gives the commit of each run: the
 tile's ECO result `base_eco` (tile-route-3 and two ECO rounds) at
 `c88cfa9`, the top top-route-4 at `c88cfa9` on the views of the tile's
@@ -31,7 +32,10 @@ first ECO, signed off on `base_eco`'s.
   second round (RSZ-0074). Sign-off (`runs/14-eco-closure.rst`): setup
   +8.7 ps and hold +3.0 ps over both modes and three corners, no slew,
   capacitance or clock miss; the run failed only on the three pending rows
-  that had nothing left under them, which are removed. TILE-PASS-LINE The own
+  that had nothing left under them, which are removed. Run again without
+  them (`--out build/signoff/xbar_tile.pass --record`): `SIGNOFF PASS
+  xbar_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+  levels, faults, record`. The own
   targets pass (`make check-targets-tile`): insertion 316.0 ps, skew
   49.4 ps, IR 0.43% (VDD) and 0.41% (VSS) at 1.25x, hold cells 4.78%, SLVT
   7.32%, utilization 51.66% at start and 58.66% routed.
@@ -40,13 +44,14 @@ first ECO, signed off on `base_eco`'s.
   430.2 ps against the tiles' registers' mean of 412.9 ps (tree stage, SS);
   setup -1.2 ps on the global routes after a second repair pass; detailed
   routing in five passes, 2 h 06 min, to zero violations. Sign-off (on the
-  tile's `base_eco` views and GDS): func setup +19.2 ps; LVS, DRC-free
-  routing, IR, gatesim, benches, coverage, equivalence, crossings and the
+  tile's `base_eco` views and GDS): func setup +19.2 ps; LVS, routing, IR, gatesim, benches, coverage, equivalence, crossings and the
   clock, sdc and exception checks pass. It misses on hold (-1.1 ps at func
   FF on 2 endpoints; in shift down to -24.4 ps at FF on 15, scan joins
   from the aclk registers into the clk registers that the flow, timing
   func alone, does not see), slew (156 pins at SS up to 0.4725 ns against
-  0.32) and clock slew (63.8 ps against 60 at TT on 4 pins). TOP-DRC-LINE
+  0.32) and clock slew (63.8 ps against 60 at TT on 4 pins). Its DRC check
+  and the checks after it had not ended when these figures were taken, so
+  the run has no verdict yet.
   Routed, the tile clock pins spread over 58 ps (232.0 to 289.9 ps, late
   with derates, against 190.6 to 195.0 ps at the tree stage), so the
   tiles' registers reach 605.9 ps against 595 and linked tiles' port
@@ -62,12 +67,18 @@ first ECO, signed off on `base_eco`'s.
   2.447 and 3.661 ns at SS (within 5% of 1.25, 2.5 and 3.75), 0.794, 1.596
   and 2.389 ns at TT, 0.562, 1.130 and 1.690 ns at FF; every phase join's
   setup and hold met at all three corners.
-- **CI.** `make ci` passed in a clean clone on `3afb7bd` (`ci: 6 passed,
-  0 failed`); later commits change the top's ECO, the records and the docs.
+- **Flat timing** (`make flat-timing`, both netlists with sign-off's
+  parasitics, top-route-4 and `base_eco`): func SS setup +13.7 ps and hold
+  +20.4 ps; func FF hold -11.7 ps (`vout_tready[1]` into u_tile0, the
+  tile whose clock pin is among the latest on the routed top); shift SS
+  and FF hold -11.4 and -24.4 ps, the shift misses of the top's sign-off;
+  setup met in every case.
+- **CI.** `make ci` passed in a clean clone on `77ab4ee` (`ci: 6 passed,
+  0 failed`); later commits change only the records and the docs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.7 ps, hold +3.0 ps over func and shift at SS, TT and FF | `base_eco` sign-off |
+| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.7 ps, hold +3.0 ps over func and shift at SS, TT and FF; SIGNOFF PASS | `base_eco` sign-off |
 | clock, top | 1.0 GHz at SS | func setup +19.2 ps; hold -1.1 ps at func FF, -24.4 ps in shift FF | top-route-4 sign-off |
 | throughput | 12.0 Gb/s on the slowest output | 12.0 (tile workload); top bench passes | `base_eco` and top-route-4 sign-off |
 | benches, coverage, mutants | every run passes; 90% of lines and branches | tile: 12 of 12 bench items, gatesim 18 of 18, coverage and mutants pass; top: 17 of 17 bench items, gatesim 24 of 24, coverage passes | `base_eco` and top-route-4 sign-off |
