@@ -125,6 +125,13 @@ the workload and of random scan fill on its netlist)::
    PASS VDD_drop_pct            0.43 %   (limit <= 0.5 %), at 1.25 x func
    PASS VSS_drop_pct            0.41 %   (limit <= 0.5 %)
 
+On ``base_eco``'s netlist, ``make scan-sim-tile`` passed (``SCAN CHAINS
+PASS: xbar_tile, 8 chains of 959, 959, 959, 958, 958, 958, 958, 958
+flops``; ``SCAN FUNC PASS: xbar_tile, 128 functional cycles equal with scan
+seed 202``), ``make four-state-tile`` passed on the synthesized netlist
+(2,596 checks), and ``make handoff-tile`` wrote the tile's views and read
+them back (``HANDOFF READBACK PASS: xbar_tile, 14 checks``).
+
 The top on the routed tile: top-route-4
 ---------------------------------------
 

@@ -38,7 +38,10 @@ first ECO, signed off on `base_eco`'s.
   levels, faults, record`. The own
   targets pass (`make check-targets-tile`): insertion 316.0 ps, skew
   49.4 ps, IR 0.43% (VDD) and 0.41% (VSS) at 1.25x, hold cells 4.78%, SLVT
-  7.32%, utilization 51.66% at start and 58.66% routed.
+  7.32%, utilization 51.66% at start and 58.66% routed. On its netlist
+  the scan simulation passes (`make scan-sim-tile`: eight chains of 958 or
+  959 flops, 128 functional cycles equal under two scan seeds), and `make
+  handoff-tile` wrote and read back its views (14 checks pass).
 - **Top (top-route-4).** Built from synthesis on the routed tile's views:
   tile clock pins at 190.6 to 195.0 ps and the top's registers at 394.1 to
   430.2 ps against the tiles' registers' mean of 412.9 ps (tree stage, SS);
