@@ -190,8 +190,26 @@ SS. The IR check passes on the bump-fed grid, and so do the checks below,
 each in full: lock, size, structure, design, placement, equiv, grid,
 crossings, parasitics, corners, rtl, macros, bench (17 of 17), lvs,
 exceptions, constrained, sdc, power, routing, coverage and gatesim (24 of
-24). Its DRC check, and the checks that follow it, had not ended when
-this record was written, so the run has no verdict here.
+24). The run's last lines::
+
+   FAIL  drc          3 of 5 items passed, 11096 s
+           fail rule/M6.W.3: 18 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (306.08, 128.85) in xbar_top, (306.16, 128.85) in xbar_top, (404.04, 129.10) in xbar_top and 15 more; stock blocks have none
+           fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (322.06, 130.22) in xbar_top, (322.06, 129.90) in xbar_top; stock blocks have none
+           note: the deck ran on 341 of the die's 1701 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail xbar_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... setup_slack_ns=0.019201 hold_slack_ns=-0.024398 ...
+   SIGNOFF FAIL xbar_top (not signed off): 23 passed; failed: ir, drc, slack, clocks, levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DRC markers lie in the spine at y 129 um, where the top's clock nets
+longer than 40 um take twice the minimum width on M6 and M7 (the plan's
+"Top tree"); the rule forbids a width at an even multiple of the minimum.
+The clock rule's width needs another multiple, which was not changed in
+this build. The levels check failed because this run began (23:55) before
+the tile's ``base_eco`` had been signed off, and the passing tile run went
+to ``build/signoff/xbar_tile.pass``, while the default folder holds the
+first run, which failed on the pending rows.
 
 The flow's slew repair on the global routes left 21 pins over, and the
 extraction of the routed top found 156: the detailed routes of the

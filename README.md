@@ -52,9 +52,14 @@ first ECO, signed off on `base_eco`'s.
   FF on 2 endpoints; in shift down to -24.4 ps at FF on 15, scan joins
   from the aclk registers into the clk registers that the flow, timing
   func alone, does not see), slew (156 pins at SS up to 0.4725 ns against
-  0.32) and clock slew (63.8 ps against 60 at TT on 4 pins). Its DRC check
-  and the checks after it had not ended when these figures were taken, so
-  the run has no verdict yet.
+  0.32) and clock slew (63.8 ps against 60 at TT on 4 pins). The run ended
+  `SIGNOFF FAIL xbar_top (not signed off): 23 passed; failed: ir, drc,
+  slack, clocks, levels; open: electrical` (ir only on its old pending
+  row, now removed). DRC found 20 markers of the rule against M6 and M7
+  widths at an even multiple of the minimum, in the spine where the long
+  clock nets take twice the width on those layers; levels failed because
+  the top's run began before the tile's `base_eco` had a passing run of
+  its own in the default folder.
   Routed, the tile clock pins spread over 58 ps (232.0 to 289.9 ps, late
   with derates, against 190.6 to 195.0 ps at the tree stage), so the
   tiles' registers reach 605.9 ps against 595 and linked tiles' port
