@@ -202,11 +202,10 @@ exceptions, constrained, sdc, power, routing, coverage and gatesim (24 of
    figures: ... setup_slack_ns=0.019201 hold_slack_ns=-0.024398 ...
    SIGNOFF FAIL xbar_top (not signed off): 23 passed; failed: ir, drc, slack, clocks, levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The DRC markers lie in the spine at y 129 um, where the top's clock nets
-longer than 40 um take twice the minimum width on M6 and M7 (the plan's
-"Top tree"); the rule forbids a width at an even multiple of the minimum.
-The clock rule's width needs another multiple, which was not changed in
-this build. The levels check failed because this run began (23:55) before
+The DRC markers lie in the middle of the spine at y 129 um. The top's
+clock nets longer than 40 um take twice the minimum width on M6 and M7 (the
+plan's "Top tree"), which this rule forbids, and are the likely cause; the
+markers were not traced to their wires in this session. The levels check failed because this run began (23:55) before
 the tile's ``base_eco`` had been signed off, and the passing tile run went
 to ``build/signoff/xbar_tile.pass``, while the default folder holds the
 first run, which failed on the pending rows.

@@ -56,8 +56,9 @@ first ECO, signed off on `base_eco`'s.
   `SIGNOFF FAIL xbar_top (not signed off): 23 passed; failed: ir, drc,
   slack, clocks, levels; open: electrical` (ir only on its old pending
   row, now removed). DRC found 20 markers of the rule against M6 and M7
-  widths at an even multiple of the minimum, in the spine where the long
-  clock nets take twice the width on those layers; levels failed because
+  widths at an even multiple of the minimum, in the middle of the spine
+  (the long clock nets take twice the width there, the likely cause, not
+  yet traced); levels failed because
   the top's run began before the tile's `base_eco` had a passing run of
   its own in the default folder.
   Routed, the tile clock pins spread over 58 ps (232.0 to 289.9 ps, late
