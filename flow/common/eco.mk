@@ -96,10 +96,13 @@ TOP_ECO_STAMPS := $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_ROUNDS ?= 1
 TOP_ECO_SETTINGS := $(subst ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN),$(ECO_SETTINGS))
-# Hold misses that only the shift mode shows are padded from a list
-# (flow/top/eco_hold_pins.txt), by the ECO's hook
-TOP_ECO_SCRIPTS := flow/top/eco_hold_pins.tcl flow/top/eco_hold_pins.txt
-TOP_ECO_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco_hold_pins.tcl; \
+# The ECO's hook (flow/top/eco_hook.tcl) pads the hold misses that only the
+# shift mode shows from a list (flow/top/eco_hold_pins.txt), and routes the
+# clock trunk's nets again at an odd multiple of the minimum width
+# (flow/top/eco_trunk_rule.tcl)
+TOP_ECO_SCRIPTS := flow/top/eco_hook.tcl flow/top/eco_hold_pins.tcl flow/top/eco_hold_pins.txt \
+  flow/top/eco_trunk_rule.tcl
+TOP_ECO_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco_hook.tcl; \
   $(TOP_LATE) FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 
 .PHONY: top-eco
