@@ -69,8 +69,8 @@ FLAT_CASES := func-SS func-FF shift-SS shift-FF
 signoff-tile: $(TILE_FINAL_VIEWS)
 	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) -D results=$(TILE_FINAL)
 
-signoff-top: top-final signoff-tile
-	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_DIR)
+signoff-top: $(TOP_FINAL)/6_final.gds signoff-tile
+	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) -D results=$(TOP_FINAL) -D tile_views=$(TOP_TILE_DIR)
 
 # Every case runs, and the target fails at the end if any case failed
 flat-timing:

@@ -94,7 +94,7 @@ $(ACTIVITY_TILE_OUT)/shift.saif: $(ACTIVITY_TILE_MODELS) tb/gate/xbar_tile_shift
 # of the top's workload case lasts 1,280 cycles, so the func load runs the
 # same case with streams five times as long, generated from the reference
 # model.
-ACTIVITY_TOP_ODB ?= build/xbar_top/results/asap7/xbar_top/base/6_final.odb
+ACTIVITY_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
 ACTIVITY_TOP_OUT := $(ACTIVITY_OUT)/xbar_top
 ACTIVITY_TOP_NETLIST := $(ACTIVITY_TOP_OUT)/netlist.v
 ACTIVITY_TOP_BENCH := $(call activity_files,designs/xbar_top.json,bench)

@@ -21,10 +21,10 @@ handoff_flow_corner = $(patsubst SS,slow,$(patsubst TT,typical,$(patsubst FF,fas
 handoff_given = $(filter command line environment%,$(origin $(1)))
 HANDOFF_TILE_FLOW := $(if $(call handoff_given,HANDOFF_TILE_RESULTS),,$(TILE_FINAL)/6_final.gds \
   $(TILE_FINAL_VIEWS))
-HANDOFF_TOP_FLOW := $(if $(call handoff_given,HANDOFF_TOP_RESULTS),,$(TOP_RESULTS)/6_final.gds \
+HANDOFF_TOP_FLOW := $(if $(call handoff_given,HANDOFF_TOP_RESULTS),,$(TOP_FINAL)/6_final.gds \
   $(TOP_TILE_DIR)/xbar_tile_typical.lib)
 HANDOFF_TILE_RESULTS ?= $(TILE_FINAL)
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_FINAL)
 # The tile views that the top was built on
 HANDOFF_TOP_TILE_RESULTS ?= $(TOP_TILE_DIR)
 

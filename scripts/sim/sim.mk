@@ -25,7 +25,7 @@ SIM_TILE_CHAINS ?= $(SIM_WORK)/xbar_tile/xbar_tile.chains
 SIM_TOP_RESULTS ?= build/xbar_top/results/asap7/xbar_top/base
 SIM_TOP_SYNTH ?= $(SIM_TOP_RESULTS)/1_2_yosys.v
 SIM_TOP_SYNTH_ODB ?= $(SIM_TOP_RESULTS)/1_synth.odb
-SIM_TOP_ODB ?= $(SIM_TOP_RESULTS)/6_final.odb
+SIM_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
 SIM_TOP_CHAINS ?= $(SIM_WORK)/xbar_top/xbar_top.chains
 
 SIM_OPENROAD := openroad -exit -no_init -no_splash

@@ -19,10 +19,10 @@ TARGETS_TILE_FLOORPLAN_ODB ?= $(TILE_RESULTS)/2_floorplan.odb
 TARGETS_TILE_FUNC_SDC ?= constraints/xbar_tile.func.sdc
 TARGETS_TILE_SHIFT_SDC ?= constraints/xbar_tile.shift.sdc
 
-TARGETS_TOP_RESULTS ?= build/xbar_top/results/asap7/xbar_top/base
+TARGETS_TOP_RESULTS ?= $(TOP_FINAL)
 TARGETS_TOP_ODB ?= $(TARGETS_TOP_RESULTS)/6_final.odb
 TARGETS_TOP_SPEF ?= $(TARGETS_TOP_RESULTS)/6_final.spef
-TARGETS_TOP_FLOORPLAN_ODB ?= $(TARGETS_TOP_RESULTS)/2_floorplan.odb
+TARGETS_TOP_FLOORPLAN_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
 TARGETS_TOP_FUNC_SDC ?= constraints/xbar_top.func.sdc
 TARGETS_TOP_SHIFT_SDC ?= constraints/xbar_top.shift.sdc
 TARGETS_TOP_TILE_LIB ?= $(or $(TOP_TILE_LIB),$(TARGETS_TILE_RESULTS)/xbar_tile_place_slow.lib)
