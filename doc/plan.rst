@@ -952,6 +952,20 @@ list (``flow/top/eco_hold_pins.txt``), which a probe makes across the
 hierarchy on sign-off's netlists and parasitics
 (``scripts/probes/hold_list.tcl``).
 
+The top's ECO also routes the clock trunk's nets again at three times the
+minimum width on M6 and M7 (``flow/top/eco_trunk_rule.tcl``). The tree
+stage gives them twice the width and spacing, which the kit's M6.W.3 and
+M7.W.3 rules bar (an even multiple of the minimum width; 20 markers at
+top-route-4's sign-off), and at twice the width the far tiles' lines took
+31 to 52 ps in a single wire once routed, which spread the tile clock pins
+over 58 ps where the tree stage, on placement estimates, had matched them
+within 4.4 ps. Three times the width is an odd multiple and takes a third
+off the lines' resistance; the spacing stays at twice. The tree stage
+itself (``cts_post.tcl``) still writes the rule at twice the width, since
+changing it would rebuild the top from its tree; the next full build of the
+top takes the width into its tree stage and matches the lines on the global
+routes.
+
 Sizes
 -----
 

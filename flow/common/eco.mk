@@ -127,3 +127,48 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
 	PORT_NETS_ODB=$< openroad -exit -no_init flow/top/port_nets.tcl
 	NET_NAMES_ODB=$< openroad -exit -no_init flow/common/net_names.tcl
 	$(TOP_ECO_ORFS) do-finish do-gds
+
+# The top's second round
+#
+# The first round (base_eco) widened the clock trunk after its own timing
+# repair, so its hold repair and its slew repair worked on the old clock
+# and on placement estimates for the nets it changed: its result read 0
+# setup misses, 156 hold endpoints down to -11.5 ps at FF and 68 slew
+# violations on its own extraction (runs/15-top-eco.rst). A second round
+# starts from the first's result (variant base_eco2) with a hook of its own
+# (flow/top/eco2/hook.tcl): the hold misses that the flow's constraints do
+# not show, listed again on the first round's result
+# (flow/top/eco2/eco_hold_pins.txt), and the slew repair to a margin.
+# The stamps of the first round are left as they are, so that this round
+# never starts the first one again.
+TOP_ECO2_FROM ?= $(TOP_ECO_VARIANT)
+TOP_ECO2_VARIANT ?= $(TOP_ECO2_FROM)2
+TOP_ECO2_SOURCE := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO2_FROM)
+TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO2_VARIANT)
+TOP_ECO2_STAMPS := $(TOP_WORK)/stamps/$(TOP_ECO2_VARIANT)
+TOP_ECO2_SLEW_MARGIN ?= 15
+TOP_ECO2_SCRIPTS := flow/top/eco2/hook.tcl flow/top/eco_hold_pins.tcl flow/top/eco2/eco_hold_pins.txt
+TOP_ECO2_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco2/hook.tcl \
+  ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN); \
+  $(TOP_LATE) FLOW_VARIANT=$(TOP_ECO2_VARIANT) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+
+.PHONY: top-eco2
+
+top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
+
+$(TOP_ECO2_STAMPS)/eco.inputs: $(TOP_ECO2_SOURCE)/6_final.gds FORCE
+	$(if $(filter $(TOP_ECO2_FROM),$(TOP_ECO2_VARIANT)),$(error the ECO would overwrite its own source variant $(TOP_ECO2_FROM)))
+	$(call top_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TOP_ECO2_SCRIPTS) $(TOP_ECO2_SOURCE)/6_final.odb \
+	  $(TOP_ECO2_SOURCE)/6_final.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(TOP_ECO_SETTINGS) ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN)")
+
+$(TOP_ECO2_RESULTS)/5_route.odb: $(TOP_ECO2_STAMPS)/eco.inputs
+	mkdir -p $(TOP_ECO2_RESULTS)
+	cp $(TOP_ECO2_SOURCE)/6_final.odb $(TOP_ECO2_RESULTS)/eco_input.odb
+	cp $(TOP_ECO2_SOURCE)/6_final.sdc $(TOP_ECO2_RESULTS)/eco_input.sdc
+	cp $(TOP_ECO2_SOURCE)/1_2_yosys.v $(TOP_ECO2_RESULTS)/1_2_yosys.v
+	$(TOP_ECO2_ORFS) RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/5_route.odb
+	PORT_NETS_ODB=$< openroad -exit -no_init flow/top/port_nets.tcl
+	NET_NAMES_ODB=$< openroad -exit -no_init flow/common/net_names.tcl
+	$(TOP_ECO2_ORFS) do-finish do-gds
