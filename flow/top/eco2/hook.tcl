@@ -17,3 +17,61 @@ if { ![info exists ::env(ECO_SLEW_MARGIN)] || ![string is double -strict $::env(
   utl::error FLW 931 "ECO: ECO_SLEW_MARGIN is not a number"
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# Clock slew at TT
+#
+# Sign-off read 64.8 ps against 60 ps at TT on 4 clock pins after the first
+# round, which had given the leaf's driver a BUFx12 (63.8 ps before it): the
+# driver's own output slew is 14.5 ps, and the rest is the leaf's wire. The
+# driver stands at the tile tap's tree, about 60 um in x and 27 um in y from
+# the four flops of g_source[7].g_target[6]'s middle register that it clocks,
+# beside a dummy load. A buffer at the four flops' centroid takes them on a
+# short net of their own; it adds about 20 ps to their clock, and the long
+# wire then ends on one buffer input. Done once, in the first round.
+if { ![info exists ::eco_leaf_split_done] } {
+  set ::eco_leaf_split_done 1
+  set leaf_net clknet_4_2__leaf_clock_tap_core_31_clk
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $leaf_net]
+  if { $net eq "NULL" } {
+    utl::error FLW 932 "ECO: no clock net $leaf_net"
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      set driver $iterm
+    } elseif { [[[$iterm getInst] getMaster] isSequential] } {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver eq "" || [llength $sinks] == 0 } {
+    utl::error FLW 933 "ECO: $leaf_net has no driver or no flop among its sinks"
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set far {}
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sx sy
+    if { abs($sx - $dx) + abs($sy - $dy) > 40 * $dbu } {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { [llength $pin] != 1 } {
+        utl::error FLW 935 "ECO: no single pin for [[$iterm getInst] getName]"
+      }
+      lappend far $pin
+      set x [expr { $x + $sx }]
+      set y [expr { $y + $sy }]
+    }
+  }
+  if { [llength $far] == 0 } {
+    utl::error FLW 934 "ECO: no flop on $leaf_net lies more than 40 um from its driver"
+  }
+  set x [expr { $x / [llength $far] / $dbu }]
+  set y [expr { $y / [llength $far] / $dbu }]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $far -location [list $x $y] \
+    -buffer_name clock_split -net_name clock_split_net
+  utl::report [format "ECO: %d flops of %s moved to a buffer at (%.1f, %.1f) um" \
+    [llength $far] $leaf_net $x $y]
+}
