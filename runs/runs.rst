@@ -320,3 +320,23 @@ that decided something are beside this table.
      - 710 at 30% of the incremental pass
      - not read
      - 14-eco-closure
+   * - top-route-4 ECO round 1 (variant base_eco)
+     - ce88277
+     - ECO round 1 to GDS: trunk at three times the width, listed hold cells, slew repair
+     - setup met (sign-off)
+     - 0
+     - -6.3 (func and shift FF, sign-off)
+     - 0
+     - 0 router violations (incremental pass and 3 repair passes, 2 h 42 min); sign-off DRC clean
+     - see record
+     - 15-top-eco
+   * - top-route-4 ECO round 2 (variant base_eco2)
+     - b25d8da
+     - stopped in detailed routing (DRT-1231 at 60% of the incremental pass)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4,038 at 60%
+     - not read
+     - 15-top-eco
