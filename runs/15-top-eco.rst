@@ -151,3 +151,9 @@ workaround for DRT-1231.
 The layout picture (``runs/pictures/xbar_top_route.png``) is the flow's
 final routing image of ``base_eco``, reduced with ImageMagick (``convert
 -resize 1291x575 -colors 64``).
+
+The hooks' own errors: FLW-0929 was seen to stop a session on a bad input
+(the rule's M7 width set to 128 nm before the trunk hook ran), and FLW-0922
+stopped the second round's first start on a real one (a tile pin's bus bit
+written with brackets, which the reader escapes). FLW-0927, 0928 and 0930
+to 0935 were not exercised.
