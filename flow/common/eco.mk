@@ -147,10 +147,22 @@ TOP_ECO2_SOURCE := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO2_FROM)
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO2_VARIANT)
 TOP_ECO2_STAMPS := $(TOP_WORK)/stamps/$(TOP_ECO2_VARIANT)
 TOP_ECO2_SLEW_MARGIN ?= 15
+# Hold in this round pads the listed pins only. The ECO's session holds the
+# slow and the fast corner together, and there the fast view reads 156 hold
+# endpoints on the first round's result, down to -11.5 ps, where sign-off,
+# one corner at a time, reads three (-6.3 ps at worst), all listed: with
+# both corners loaded the stagger's generated clocks take the slow corner's
+# latency up to their delay lines at the fast corner too. The first try of
+# this round, with the 5 ps margin of the first, padded 266 of those
+# endpoints. The stage's own hold pass now pads only an endpoint below
+# -12 ps in that view, which the round's own edits would have made worse
+# than any on its input.
+TOP_ECO2_HOLD_MARGIN ?= -12
 TOP_ECO2_SCRIPTS := flow/top/eco2/hook.tcl flow/top/eco_hold_pins.tcl flow/top/eco2/eco_hold_pins.txt
 TOP_ECO2_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco2/hook.tcl \
-  ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN); \
-  $(TOP_LATE) FLOW_VARIANT=$(TOP_ECO2_VARIANT) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+  ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN); \
+  $(TOP_LATE) FLOW_VARIANT=$(TOP_ECO2_VARIANT) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN)
 
 .PHONY: top-eco2
 
@@ -159,7 +171,7 @@ top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 $(TOP_ECO2_STAMPS)/eco.inputs: $(TOP_ECO2_SOURCE)/6_final.gds FORCE
 	$(if $(filter $(TOP_ECO2_FROM),$(TOP_ECO2_VARIANT)),$(error the ECO would overwrite its own source variant $(TOP_ECO2_FROM)))
 	$(call top_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TOP_ECO2_SCRIPTS) $(TOP_ECO2_SOURCE)/6_final.odb \
-	  $(TOP_ECO2_SOURCE)/6_final.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(TOP_ECO_SETTINGS) ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN)")
+	  $(TOP_ECO2_SOURCE)/6_final.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(TOP_ECO_SETTINGS) ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) ECO2_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN)")
 
 $(TOP_ECO2_RESULTS)/5_route.odb: $(TOP_ECO2_STAMPS)/eco.inputs
 	mkdir -p $(TOP_ECO2_RESULTS)
@@ -167,6 +179,9 @@ $(TOP_ECO2_RESULTS)/5_route.odb: $(TOP_ECO2_STAMPS)/eco.inputs
 	cp $(TOP_ECO2_SOURCE)/6_final.sdc $(TOP_ECO2_RESULTS)/eco_input.sdc
 	cp $(TOP_ECO2_SOURCE)/1_2_yosys.v $(TOP_ECO2_RESULTS)/1_2_yosys.v
 	$(TOP_ECO2_ORFS) RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	@grep -q '^ECO: wires of [0-9]* signal nets removed' $(TOP_WORK)/logs/asap7/xbar_top/$(TOP_ECO2_VARIANT)/5_4_eco.log || \
+	  { echo "top-eco2: the hook's full reroute did not run (no 'ECO: wires of N signal nets removed' in 5_4_eco.log)"; \
+	    rm -f $@; exit 1; }
 
 $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/5_route.odb
 	PORT_NETS_ODB=$< openroad -exit -no_init flow/top/port_nets.tcl

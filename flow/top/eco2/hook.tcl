@@ -75,3 +75,48 @@ if { ![info exists ::eco_leaf_split_done] } {
   utl::report [format "ECO: %d flops of %s moved to a buffer at (%.1f, %.1f) um" \
     [llength $far] $leaf_net $x $y]
 }
+
+# Every signal net routed again, on the kept global routes
+#
+# The first try of this round routed only the nets that its edits touched,
+# as the first round did, and its detailed router stopped at 60% of the
+# incremental pass with DRT-1231: the scan-enable pin of
+# g_source[3].g_target[7]'s ingress data_out[16] flop had no access point.
+# That flop, its net and every cell within 2 um of it were the same as in
+# the first round's result (read on the round's placed database before
+# routing), so no rule could have listed that net ahead of the router. Once
+# the global routes are updated (global_route -end_incremental in eco.tcl),
+# this round removes the wires of every signal net and keeps the guides, so
+# the detailed router finds every pin's access afresh and routes the whole
+# die along the global routes; the first round's incremental pass over the
+# whole die took longer than top-route-4's first pass from no wires at all
+# (3,636 s against 2,866 s, both at 8 threads; runs/15-top-eco.rst and the
+# route log of top-route-4). Power nets keep their
+# wires. A net with wires and no guide stops the round, since the router
+# would have nothing to follow. The line "ECO: wires of N signal nets
+# removed" shows that this ran; eco.mk fails the stage without it.
+proc ::eco2_reroute_all { command code result op } {
+  if { [string first "-end_incremental" $command] < 0 || [info exists ::eco2_reroute_done] } {
+    return
+  }
+  set ::eco2_reroute_done 1
+  set removed 0
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
+      continue
+    }
+    if { [llength [$net getGuides]] == 0 } {
+      utl::error FLW 936 "ECO: [$net getName] has wires and no routing guides"
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  if { $removed == 0 } {
+    utl::error FLW 937 "ECO: no signal net had wires to remove"
+  }
+  utl::report "ECO: wires of $removed signal nets removed, guides kept"
+}
+if { ![info exists ::eco2_reroute_done] } {
+  trace add execution global_route leave ::eco2_reroute_all
+}
