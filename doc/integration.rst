@@ -13,9 +13,13 @@ interface specification, and the floorplan, clocking and budgets in the
 specification.
 
 Measured figures below name their run. Unless another run is named, they
-come from the first full pass, the top of top-route-2 built on the tile views
-of tile-route-1. They will change with the next full build (the closure
-build), which builds the top on tile trial v4.
+come from the present build: the top ``base_eco`` (top-route-4 and the
+first ECO round on its routed database) on the views of the tile
+``base_eco``, as ``make reports``, ``make handoff``, ``make
+check-targets-top`` and ``signoff run signoff/xbar_top.toml`` read them
+(run records "Top ECO" and "ECO closure"). A second ECO round of the top
+(``base_eco2``) changes the routing and the top's timing figures, but not
+the outline, the pins, the bumps or the chains.
 
 Outline
 -------
@@ -24,27 +28,21 @@ The floorplan script (``flow/top/outline.tcl``) derives the outline from the
 tile's LEF: a 12 um port strip on the left, four tile columns with 10 um
 channels, a 6 um strip on the right, and from the bottom a 6 um video strip,
 two tile rows around a 102 um spine and a video strip at the top, snapped to
-the tile pins' track grid. On the tile outline fixed at RTL freeze (143.10 x
-71.55 um) the block is 620.84 x 261.63 um (162,430 um2), the figure that the
-specification holds.
-
-The views of the present build are smaller, because top-route-2 was built on
-an earlier tile of 142.56 x 71.28 um. Its outline is 618.678 x 261.09 um. We
-give positions as read from those views. On the fixed outline they move
-right and up by up to about 2.2 um, while the order of the pins and the bump
-array stay as they are.
+the tile pins' track grid. On the tile outline fixed in the floorplan
+(143.10 x 71.55 um) the block is 620.838 x 261.63 um (162,430 um2), within
+the specification's 162,500 um2, and the present views have that outline.
 
 ========  ======  ===  ===========  ====================  ==========
-instance  column  row  orientation  origin, top-route-2   scan phase
+instance  column  row  orientation  origin (um)           scan phase
 ========  ======  ===  ===========  ====================  ==========
 u_tile0   0       0    R0           12.096, 6.480         0
-u_tile1   0       1    MX           12.096, 180.360       2
-u_tile2   1       0    R0           164.592, 6.480        1
-u_tile3   1       1    MX           164.592, 180.360      3
-u_tile4   2       0    R0           317.088, 6.480        2
-u_tile5   2       1    MX           317.088, 180.360      0
-u_tile6   3       0    R0           469.584, 6.480        3
-u_tile7   3       1    MX           469.584, 180.360      1
+u_tile1   0       1    MX           12.096, 180.090       2
+u_tile2   1       0    R0           165.024, 6.480        1
+u_tile3   1       1    MX           165.024, 180.090      3
+u_tile4   2       0    R0           317.952, 6.480        2
+u_tile5   2       1    MX           317.952, 180.090      0
+u_tile6   3       0    R0           470.880, 6.480        3
+u_tile7   3       1    MX           470.880, 180.090      1
 ========  ======  ===  ===========  ====================  ==========
 
 The upper row is mirrored about the x axis (FS in the DEF), so each tile's
@@ -62,14 +60,14 @@ Each signal pin is a shape of 24 by 192 nm on the block edge, placed by
 ``flow/top/pins.tcl``.
 
 =======================  ========================================  ===========  =======================
-interface                ports                                     edge         place, top-route-2 (um)
+interface                ports                                     edge         place (um)             
 =======================  ========================================  ===========  =======================
 video                    ``vin_*``, ``vout_*`` (2,304 pins)        bottom, top  under each stream's tile
                                                                    (M5)
-clocks                   ``clk``, ``scan_clk``                     bottom (M5)  x = 311.100 and 313.116
-resets, ``aclk``, scan   ``aclk``, ``aresetn``, ``rst_n``,         left (M4)    y = 141.264 to 144.912
+clocks                   ``clk``, ``scan_clk``                     bottom (M5)  x = 312.060 and 314.028
+resets, ``aclk``, scan   ``aclk``, ``aresetn``, ``rst_n``,         left (M4)    y = 141.276 to 144.924
                          ``scan_en``, ``scan_in``, ``scan_out``
-AXI4-Lite                ``axil_aw*``, ``axil_w*``, ``axil_b*``,   left (M4)    y = 113.232 to 141.072
+AXI4-Lite                ``axil_aw*``, ``axil_w*``, ``axil_b*``,   left (M4)    y = 113.244 to 141.084
                          ``axil_ar*``, ``axil_r*``
 supplies                 ``VDD``, ``VSS``                          M9           bump landing pads
 =======================  ========================================  ===========  =======================
@@ -90,10 +88,10 @@ the port buffer and its wire stay in the strip.
 ======  ========================  ==========================  ===================  ===================
 column  bottom edge (row 0)       top edge (row 1)            ``vin`` pins x (um)  ``vout`` pins x (um)
 ======  ========================  ==========================  ===================  ===================
-0       streams 0 to 3, tile 0    streams 4 to 7, tile 1      17.6 to 77.8         88.9 to 149.1
-1       streams 8 to 11, tile 2   streams 12 to 15, tile 3    170.1 to 230.3       241.4 to 301.6
-2       streams 16 to 19, tile 4  streams 20 to 23, tile 5    322.6 to 382.8       393.9 to 454.1
-3       streams 24 to 27, tile 6  streams 28 to 31, tile 7    475.1 to 535.3       546.4 to 606.6
+0       streams 0 to 3, tile 0    streams 4 to 7, tile 1      17.7 to 78.1         89.2 to 149.6
+1       streams 8 to 11, tile 2   streams 12 to 15, tile 3    170.6 to 231.0       242.2 to 302.6
+2       streams 16 to 19, tile 4  streams 20 to 23, tile 5    323.5 to 383.9       395.1 to 455.5
+3       streams 24 to 27, tile 6  streams 28 to 31, tile 7    476.4 to 536.8       548.0 to 608.4
 ======  ========================  ==========================  ===================  ===================
 
 Power
@@ -103,15 +101,13 @@ VDD and VSS reach the block through bumps on a 50 um array centred on the
 outline, 12 columns by 5 rows, with VDD and VSS alternating along both axes.
 Bump (c, r) stands at (x0 + 50c, y0 + 50r) and carries VDD when c + r is
 even, which gives 30 bumps of each net. The lower-left bump (VDD) is at
-(35.419, 30.815) um on the fixed outline and at (34.339, 30.545) um on
-top-route-2. The chip's bump array must land on these points.
+(35.419, 30.815) um. The chip's bump array must land on these points.
 
 The block's supply pins are the bump landing pads on M9. Each bump lands on
 a pad 20 um square, and the pins of its net are the M9 straps of that net
 inside the pad (``flow/top/pdn.tcl``), so the pins mark the points where the
-block expects its current. The LEF of top-route-2 predates the pads and
-still shows each supply as 12 full-height M9 straps of 1.6 um, one pair for
-each bump column.
+block expects its current: 90 shapes for each net in the present LEF, three
+straps in each of its 30 pads.
 
 The specification allows 3% static drop per rail at 1.25 times the heavier
 load, counted from the bump to the cells. At 1.0 times the load it gives
@@ -131,17 +127,17 @@ top, in all                                2.0%          14.0 mV
 inside a tile                              0.4%          2.8 mV
 =========================================  ============  =========
 
-The heavier load is the functional workload. On top-route-2 it draws
-101.66 mW at TT against 64.79 mW for random fill in shift (``make
-check-targets-top``), about 145 mA at 0.70 V, or 5 mA for each VDD bump on
-average.
+The heavier load is the functional workload. On the present build it draws
+134.04 mW at TT (the eight tiles 14.58 mW each) against 67.11 mW for random
+fill in shift (``make check-targets-top``), about 191 mA at 0.70 V, or
+6.4 mA for each VDD bump on average.
 
-The grid of top-route-2 misses its share. Sign-off reads 3.01% on VDD and
-3.03% on VSS against 2.0%, fed over the M9 straps. Fed at the bumps, the
-project's check reads 3.80% and 4.01% at 1.0 times the load, and 5.06% and
-5.21% at 1.25 times with the tile's share added, against 3%. The tile alone
-(tile-route-1) drops 0.30% on VDD and 0.20% on VSS at 1.25 times. The grid
-is being rebuilt to the per-layer budget, with the pads as its pins.
+The grid meets its share. Sign-off, fed at the pads, reads 1.11% on VDD and
+1.20% on VSS against 2.0%. The project's check, fed at the bumps at 1.25
+times the functional load, reads 1.54% and 1.67% for the top and 1.97% and
+2.08% with the tile's share added, against 2.5% and 3%. The per-layer split
+of the drop is in ``make ir-reports`` and in the specification (Power
+grid).
 
 Clocks
 ------

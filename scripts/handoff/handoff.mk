@@ -235,8 +235,8 @@ $(HANDOFF_TOP)/xbar_top_shift.sdc: | $(HANDOFF_TOP)/xbar_top_func.sdc
 
 # The top's chains run through the tiles, whose own chains come from the
 # tile it was built on
-HANDOFF_TOP_TILE_CHAINS := $(if $(filter $(abspath $(HANDOFF_TILE_RESULTS)),$(abspath $(HANDOFF_TOP_TILE_RESULTS))), \
-  $(HANDOFF_TILE_WORK)/xbar_tile.chains,$(HANDOFF_TOP_WORK)/xbar_tile.chains)
+HANDOFF_TOP_TILE_CHAINS := $(strip $(if $(filter $(abspath $(HANDOFF_TILE_RESULTS)),$(abspath $(HANDOFF_TOP_TILE_RESULTS))), \
+  $(HANDOFF_TILE_WORK)/xbar_tile.chains,$(HANDOFF_TOP_WORK)/xbar_tile.chains))
 
 $(HANDOFF_TOP_WORK)/xbar_tile.chains: $(HANDOFF_TOP_WORK)/inputs
 	$(call handoff_chains,$(HANDOFF_TOP_TILE_RESULTS)/6_final.odb,$@)
