@@ -158,33 +158,34 @@ chip must deliver both clocks to the pins with their rising edges aligned,
 because any offset between the pins adds to the paths between the two
 domains in the configuration bridge.
 
-Insertion in ps on top-route-2, in mode func, as late arrivals with the 5%
-derate (``make reports``, arrivals inside the tile from tile-route-1):
+Insertion in ps on the present build, in mode func, as late arrivals with
+the 5% derate (``make reports``; arrivals inside the tile from the tile's
+views):
 
 ==========================================  =====================  =====================  =====================
 from the clock pin to                       SS                     TT                     FF
 ==========================================  =====================  =====================  =====================
-clock mux outputs of the tile pairs         114 to 153             88 to 112              72 to 88
-tile clock pins                             332.5 to 367.1         248.5 to 269.7         200.0 to 217.5
-registers inside a tile, from its pin       305.1 to 358.8         213.8 to 249.8         159.5 to 191.6
-latest tile register                        725.9                  519.5                  409.1
-spine registers, min / mean / max           581.8 / 636.4 / 662.0  424.3 / 462.2 / 481.9  332.3 / 360.3 / 376.7
-top control registers on ``clk``            574.3 / 645.9 / 680.0  418.2 / 470.7 / 502.9  326.4 / 367.9 / 397.8
-AXI registers, from ``aclk``                585.2 / 586.8 / 588.3  437.1 / 438.5 / 439.9  351.1 / 352.6 / 353.9
-skew between linked tiles' port registers   61.6                   38.7                   29.9
+clock mux outputs of the tile pairs         116.0 to 116.7         91.8 to 92.0           76.6 to 76.9
+tile clock pins                             226.5 to 273.3         175.2 to 226.7         145.4 to 200.0
+registers inside a tile, from its pin       266.5 to 315.9         190.7 to 228.3         147.9 to 180.6
+latest tile register                        589.2                  455.0                  380.6
+spine registers, min / mean / max           451.4 / 473.6 / 505.6  344.5 / 362.6 / 391.7  282.9 / 299.9 / 325.3
+top control registers on ``clk``            457.3 / 473.6 / 525.4  349.8 / 364.6 / 412.3  289.3 / 302.6 / 344.7
+AXI registers, from ``aclk``                491.7 / 496.9 / 501.7  386.8 / 391.6 / 396.2  327.6 / 332.8 / 337.7
+skew between linked tiles' port registers   78.1                   78.5                   79.3
 ==========================================  =====================  =====================  =====================
 
 The latest tile register adds the two rows above it, and the report drives
 the tile pin through a BUFx2 that the top does not have, which overstates it
 by about 20 ps at SS. The specification allows 595 ps from the root and
-350 ps inside a tile. Both are missed in this pass. The closure build plans
-260 ps to each tile clock pin and at most 310 ps inside a tile.
+100 ps of skew between linked tiles; both are met. The tile clock pins
+spread over 47 ps at SS, and the pair of tiles 1 and 2 is the widest.
 
 The port budgets count from the mean clock arrival at the top's registers,
 and that mean is what the chip must balance against. The registers that
 drive or take the video ports need their clock at the ``clk`` pin's arrival
-plus about 636 ps at SS (462 ps at TT, 360 ps at FF), and the AXI4-Lite
-master at the ``aclk`` pin's arrival plus about 587 ps (439 ps, 353 ps). An
+plus about 474 ps at SS (363 ps at TT, 300 ps at FF), and the AXI4-Lite
+master at the ``aclk`` pin's arrival plus about 497 ps (392 ps, 333 ps). An
 offset from that mean comes out of the port's budget on one side and out of
 its zero minimum delay on the other. The block's Liberty
 views give their arcs from the clock pins with this insertion included. They
@@ -203,9 +204,9 @@ driven by a BUFx2_ASAP7_75t_R and outputs loaded with 5 fF.
 ==========================  =====  ============  ================  =============================
 ports                       mode   clock         outside, max/min  slack, setup SS / worst hold
 ==========================  =====  ============  ================  =============================
-video, in and out           func   ``clk_core``  400 / 0 ps        +9.5 / -16.3 ps at FF
-``axil_*``                  func   ``clk_axi``   900 / 0 ps        +500.3 / +25.4 ps at FF
-``scan_in``, ``scan_out``   shift  ``clk_scan``  2.0 / 0 ns        +1,695.8 / -8.9 ps at FF
+video, in and out           func   ``clk_core``  400 / 0 ps        +79.4 / +0.3 ps at FF
+``axil_*``                  func   ``clk_axi``   900 / 0 ps        +552.3 / +13.2 ps at FF
+``scan_in``, ``scan_out``   shift  ``clk_scan``  2.0 / 0 ns        +1,748.7 / -0.3 ps at FF
 ``rst_n``                   both   none          1.0 ns max        met
 ``aresetn``                 both   none          2.0 ns max        met
 ``scan_en``                 both   none          constant          not timed
@@ -214,8 +215,9 @@ video, in and out           func   ``clk_core``  400 / 0 ps        +9.5 / -16.3 
 The video group holds ``vin_*`` and ``vout_*`` in both directions. The
 resets are bounded to the first synchroniser stage with hold cut. The scan
 ports are cut in func and the video and AXI4-Lite ports in shift, since no
-register captures them in that mode. The slack is from ``make reports`` on
-top-route-2, where video hold misses on 16 endpoints and scan hold on one.
+register captures them in that mode. The slack is from ``make reports`` on the
+present build: scan hold misses by 0.3 ps at FF on one endpoint
+(``scan_in[0]`` into ``u_tile0``), which the second ECO round pads.
 
 Resets
 ------
@@ -266,9 +268,10 @@ The six clock muxes are AND-OR gates from the kit and are not glitch free. A
 clock stopped high would put an edge on a mux output when ``scan_en``
 changes, so all three clocks must be low. ``scan_en`` also drives the scan
 enable of each flop and the test enable of each clock gate, and it is not
-timed against any clock. On top-route-2 it reaches its last load about
+timed against any clock. On top-route-2 it reached its last load about
 2.5 ns after the pin at SS (2.10 ns to the pin of tile 7 and 0.41 ns inside
-tile-route-1, from a path query on the final parasitics). The scan
+tile-route-1, from a path query on the final parasitics); that query was
+not repeated on the present build. The scan
 simulation waits 10 ns on each side of the change, and a tester should allow
 at least as much.
 
@@ -278,14 +281,18 @@ pairs sit in different rows and columns, which spreads the shift current
 over the bump array. The top's registers on ``clk`` and ``aclk`` shift on
 phase 0.
 
-=====  =======  ==========  ==========================================
-phase  tiles    plan at SS  mux output after phase 0, top-route-2
-=====  =======  ==========  ==========================================
+=====  =======  ==========  ==============================================
+phase  tiles    plan at SS  delay line output after phase 0, present build
+=====  =======  ==========  ==============================================
 0      0 and 5  0           0
-1      2 and 7  1.25 ns     1.556 ns at SS, 1.016 at TT, 0.716 at FF
-2      4 and 1  2.50 ns     3.207 ns at SS, 2.081 at TT, 1.460 at FF
-3      6 and 3  3.75 ns     4.959 ns at SS, 3.214 at TT, 2.250 at FF
-=====  =======  ==========  ==========================================
+1      2 and 7  1.25 ns     1.217 ns at SS, 0.794 at TT, 0.562 at FF
+2      4 and 1  2.50 ns     2.449 ns at SS, 1.596 at TT, 1.130 at FF
+3      6 and 3  3.75 ns     3.662 ns at SS, 2.389 at TT, 1.690 at FF
+=====  =======  ==========  ==============================================
+
+Each line is 80 inverting stages, about 15.2 ps a stage at SS, placed as a
+fixed group (``make reports``, stagger reports; ``make check-stagger``).
+Every phase join's setup and hold is met at the three corners.
 
 Top chain c enters at ``scan_in[c]``, passes chain c of the tiles in phase
 order (tiles 0, 5, 2, 7, 4, 1, 6, 3), then one top register on phase 3, then
@@ -293,19 +300,18 @@ a segment of top registers on phase 0, and leaves at ``scan_out[c]``. Each
 tile chain ends in a lockup latch (DLLx1) that is transparent while the tile
 clock is low. It holds the last bit for half a period, so a join to the next
 tile on the same phase or one quarter later keeps about a quarter period of
-hold (1.25 ns by plan, at least 1.10 ns at SS on top-route-2). The latch
-holds no bit itself and is not counted in the lengths.
+hold (1.25 ns by plan; at least 1.46 ns at SS on the present build). The
+latch holds no bit itself and is not counted in the lengths.
 The join from the phase-3 register into the phase-0 segment runs backwards
-in time and has 1.25 ns of setup at SS by plan. On top-route-2 phase 3 comes
-1.2 ns late, and that join misses setup by 603.7 ps. The closure build
-resizes the delay lines from their routed stage delay for this reason.
+in time and has 1.25 ns of setup at SS by plan; the shift mode's setup slack
+is +185.5 ps at SS on the present build.
 Functional paths between tiles on different phases are false in shift and
 are listed as such in the shift constraints.
 
 Lengths count flops. SDFH has only an inverted output, so a chain inverts
 where the table says so. The table is ``make handoff``'s scan table of the
-present build, traced on the final databases of tile trial v4 and
-top-route-2, and it equals the scan simulation's shift runs.
+present build, traced on the final databases of the tile and the top
+(``base_eco``), and it equals the scan simulation's shift runs.
 
 ======  ==========  =========  =========  =========
 chain   tile chain  inversion  top chain  inversion
@@ -352,9 +358,9 @@ levels into ``build/handoff/xbar_top`` and ``build/handoff/xbar_tile``, reads
 each one back, and fails on a missing or empty view. ``HANDOFF_TOP_RESULTS``
 and ``HANDOFF_TILE_RESULTS`` select the results folders, and by default the
 flow brings the base build up to date first. The present views come from
-top-route-2 and tile trial v4. The top's layout and Liberty contain the tile
-that it was built on (tile-route-1), which was compared with trial v4 only by
-LEF and by the lengths and inversions of the chains.
+the tile's and the top's ``base_eco``, and the top is built on that tile;
+``make handoff-top`` read every view back (``HANDOFF READBACK PASS:
+xbar_top, 15 checks``).
 
 ===============================  ==================================================
 view                             file of ``xbar_top`` (``xbar_tile`` alike)
@@ -391,25 +397,19 @@ The reports come from these targets:
 Open items
 ----------
 
-The block is not signed off. The open items of sign-off and of the
-project's checks on the first full pass are, by class:
+The block is not signed off. ``signoff run signoff/xbar_top.toml`` on the
+present build ends with 24 checks passed and three open (the project's list
+of open items, ``signoff/pending``, gives each with its figure):
 
-- Timing. At the top, setup misses by 55.8 ps in func at SS (configuration
-  write data across the die to tile 0) and by 603.7 ps in shift (the late
-  phase 3). Hold misses by 16.3 ps in func at FF (mostly ``vout_tready`` into
-  tiles 3 and 7) and by 60.5 ps in shift at SS. Tile-route-1 misses setup by
-  55.9 ps and hold by 75.6 ps, while tile trial v4 meets hold and misses setup
-  by 15.6 ps. Flat timing misses setup by 87.2 ps and hold by 27.7 ps in func
-  at SS, and hold by 23.5 ps at FF. In shift it repeats the 603.7 ps setup
-  miss, and its hold figures at the ``scan_out`` ports are not yet settled.
-- Electrical. Slew reaches 0.70 ns against 0.32 ns on 222 pins of the top's
-  long-wire repeaters.
-- Power. The static drop misses, as given under Power.
-- Clock and cell targets. Insertion is 725.9 ps to the tiles' registers and
-  680.0 ps to the top's against 595 ps, and 358.8 ps inside the tile against
-  350 ps. Hold buffers take 8.29% of the top's cell area against 8%.
+- Timing. Hold misses by up to 6.3 ps at FF in both modes on three scan
+  inputs of the top's registers, and by 0.3 ps in shift on ``scan_in[0]``
+  into ``u_tile0``; setup is met at every corner in both modes. Flat timing
+  across the hierarchy reads the same worst hold endpoint.
+- Electrical. Slew reaches 0.4126 ns against 0.32 ns on 68 pins at SS, on
+  nets that the first ECO round repaired on placement estimates.
+- Clocks. Clock slew is 64.8 ps against 60 ps at TT on the four flops of one
+  leaf of spine tap 31.
 
-The closure build rebuilds the top on tile trial v4 with the revised clock
-trunk, the resized stagger lines and the grid fed at the pads. It will change
-the figures in these notes and the outline, while the pin order, the bump
-array and the chain structure stay as described.
+The second ECO round pads the four hold endpoints, repairs slew to a margin
+and gives the far flops of that leaf a buffer of their own; it changes no
+pin, bump or chain. The tile is signed off (``SIGNOFF PASS xbar_tile``).

@@ -130,7 +130,7 @@ guide of the sign-off tool names a trap of this kind (with several corners
 loaded, clock latency up to a divider or mux mixes the corners); it was
 not traced further here.
 
-Second round (base_eco2), not built
+Second round (base_eco2), first try
 -----------------------------------
 
 The second round (``make top-eco2``) read the same 156 endpoints and 68
@@ -142,11 +142,40 @@ for the multi-corner view above: 339 cells changed, 1,177 nets to route.
 Its incremental routing pass stopped at 60% (4,038 violations, twice the
 first round's count there) with ``[ERROR DRT-1231] Pin
 g_source[3].g_target[7].g_link.u_spine_ingress.data_out[16]$_DFF_P_/SE does
-not have access point``: a new cell legalized against that flop left its
-scan-enable pin without an access point. It has not run again. The next
-attempt should pad only sign-off's four endpoints (the stage's own hold
-repair timed one corner at a time, or off), and apply the closing guide's
-workaround for DRT-1231.
+not have access point``.
+
+The round's edits were made again in a probe session that stopped before
+detailed routing (the same counts: 4 listed cells, 266 hold cells, 339
+cells changed, 1,177 nets). On that database the flop, its scan-enable net
+(``net33697``, 17 pins, wires and 28 guides as before) and every cell
+within 2 um of it were the same as in ``base_eco``: no edit touched them,
+so no rule could have listed the net ahead of the router.
+
+Second try of the second round (commit a52c9c6), running
+--------------------------------------------------------
+
+Two changes, both in the round's own files (``flow/top/eco2/hook.tcl``,
+``flow/common/eco.mk``), so that the first round's stamps stay as they are:
+
+* Hold: ``ECO_HOLD_MARGIN=-12`` for this round. The stage's own hold pass
+  pads only an endpoint below -12 ps in its two-corner view, whose worst on
+  the input was -11.5 ps; the listed pins carry sign-off's four misses.
+  ``ECO round 1: 339 cells new or resized, 0 hold cells``.
+* Routing: after the stage's ``global_route -end_incremental``, the hook
+  removes the wires of every signal net and keeps the guides, so the
+  router finds every pin's access afresh and routes the die along the
+  global routes (``ECO: wires of 29182 signal nets removed, guides kept``;
+  ``29827 nets to route``). FLW-0936 (a net with wires and no guide) was
+  seen to stop a session on a bad input (the guides of ``net33697``
+  removed), and the make rule fails the stage when the log lacks the
+  removal line, seen on the first try's log.
+
+At 8 threads the first pass took 3,528 s to 5,477 violations (top-route-4's
+first pass from no wires: 2,866 s, 5,513), and the second repair pass stood
+at 13 violations at 90% at the time of this record; the stage goes on to
+its extraction, the final report and the GDS (``make top-eco2``). Its
+result is not read yet: sign-off, the own checks and the reports still
+read ``base_eco``.
 
 The layout picture (``runs/pictures/xbar_top_route.png``) is the flow's
 final routing image of ``base_eco``, reduced with ImageMagick (``convert
@@ -156,4 +185,4 @@ The hooks' own errors: FLW-0929 was seen to stop a session on a bad input
 (the rule's M7 width set to 128 nm before the trunk hook ran), and FLW-0922
 stopped the second round's first start on a real one (a tile pin's bus bit
 written with brackets, which the reader escapes). FLW-0927, 0928 and 0930
-to 0935 were not exercised.
+to 0935 and 0937 were not exercised.

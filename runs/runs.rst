@@ -340,3 +340,13 @@ that decided something are beside this table.
      - 4,038 at 60%
      - not read
      - 15-top-eco
+   * - top-route-4 ECO round 2, second try (variant base_eco2)
+     - a52c9c6
+     - every signal net routed again on the kept guides; 0 own hold cells; running at this record
+     - not read
+     - not read
+     - not read
+     - 0
+     - 5,477 after the first pass (3,528 s), 13 at 90% of the second repair pass
+     - not read
+     - 15-top-eco
