@@ -77,7 +77,7 @@ first ECO, signed off on `base_eco`'s.
   shift SS setup +185.5 ps, hold +21.4 ps; func FF and shift FF hold
   -6.3 ps, the spine link register's scan input that sign-off names; setup
   met in every case.
-- **CI.** `make ci` passed in a clean clone on `39db639` (`ci: 6 passed,
+- **CI.** `make ci` passed in a clean clone on `f2c9548` (`ci: 6 passed,
   0 failed`); later commits change only the records and the docs.
 
 | target | specification | measured | run |
