@@ -171,11 +171,23 @@ Two changes, both in the round's own files (``flow/top/eco2/hook.tcl``,
   removal line, seen on the first try's log.
 
 At 8 threads the first pass took 3,528 s to 5,477 violations (top-route-4's
-first pass from no wires: 2,866 s, 5,513), and the second repair pass stood
-at 13 violations at 90% at the time of this record; the stage goes on to
-its extraction, the final report and the GDS (``make top-eco2``). Its
-result is not read yet: sign-off, the own checks and the reports still
-read ``base_eco``.
+first pass from no wires: 2,866 s, 5,513), and the repair passes ended at 0
+(``ECO round 1: detailed routing took 9472 s``). The stage's own reading on
+its extraction::
+
+   ECO after round 1, slow setup: 0 endpoints, worst 0.0 ps, total 0.0 ps
+   ECO after round 1, slow hold: 0 endpoints, worst 0.0 ps, total 0.0 ps
+   ECO after round 1, fast setup: 0 endpoints, worst 0.0 ps, total 0.0 ps
+   ECO after round 1, fast hold: 286 endpoints, worst -24.9 ps, total -3389.8 ps
+   ECO after round 1: 21 slew and 0 capacitance violations
+   ECO: antenna violations 0
+
+Slew fell from 68 to 21 pins in the stage's view. Its fast hold view, which
+holds both corners (above), reads more endpoints than on the input (156,
+-11.5 ps), since every net was routed again; whether sign-off, one corner at
+a time, sees any of them is not known until it has run. The final report and
+the GDS were being made at the time of this record; sign-off, the own checks
+and the reports still read ``base_eco``.
 
 The layout picture (``runs/pictures/xbar_top_route.png``) is the flow's
 final routing image of ``base_eco``, reduced with ImageMagick (``convert

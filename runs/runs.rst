@@ -342,11 +342,11 @@ that decided something are beside this table.
      - 15-top-eco
    * - top-route-4 ECO round 2, second try (variant base_eco2)
      - a52c9c6
-     - every signal net routed again on the kept guides; 0 own hold cells; running at this record
+     - every signal net routed again on the kept guides; 0 own hold cells; ECO's own view: setup 0, 21 slew pins
      - not read
-     - not read
+     - not read (ECO's two-corner view -24.9)
      - not read
      - 0
-     - 5,477 after the first pass (3,528 s), 13 at 90% of the second repair pass
+     - 0 router violations (first pass 3,528 s, routing 9,472 s)
      - not read
      - 15-top-eco
