@@ -185,9 +185,26 @@ its extraction::
 Slew fell from 68 to 21 pins in the stage's view. Its fast hold view, which
 holds both corners (above), reads more endpoints than on the input (156,
 -11.5 ps), since every net was routed again; whether sign-off, one corner at
-a time, sees any of them is not known until it has run. The final report and
-the GDS were being made at the time of this record; sign-off, the own checks
-and the reports still read ``base_eco``.
+a time, sees any of them is not known until it has run. The GDS was written
+(``make top-eco2``, 17:14). A timing-only run of sign-off on it (``signoff
+run signoff/xbar_top.toml -D results=.../base_eco2 --out
+build/signoff/xbar_top.eco2 --only slack,electrical,clocks -j 12``, no
+sign-off by its own terms) read:
+
+* clocks: clock slew met at every corner (the leaf split closed it); the
+  pending row for it fails as stale on this result;
+* slack: setup met, +41.9 ps; hold at FF misses on 44 endpoints in func
+  (worst -8.2 ps, ``vout_tready[1]`` into ``u_tile0``; -62.0 ps in all) and
+  on 3 in shift (worst -6.2 ps, ``scan_in[5]`` into ``u_tile0``); the
+  four listed endpoints are no longer among the worst;
+* electrical: slew over on 21 pins at SS (worst ``wire28343/A`` 0.4445 ns)
+  and 3 at TT and FF.
+
+Routing every net again moved hold at the die's ports into ``u_tile0`` by a
+few ps, and the round's own hold pass could not see it through its
+two-corner view. The next round pads what this run lists, from sign-off's
+reports at FF, and repairs the 21 slew pins. ``base_eco`` stays the
+signed-off result of record (``TOP_FINAL_VARIANT``) until then.
 
 The layout picture (``runs/pictures/xbar_top_route.png``) is the flow's
 final routing image of ``base_eco``, reduced with ImageMagick (``convert

@@ -342,10 +342,10 @@ that decided something are beside this table.
      - 15-top-eco
    * - top-route-4 ECO round 2, second try (variant base_eco2)
      - a52c9c6
-     - every signal net routed again on the kept guides; 0 own hold cells; ECO's own view: setup 0, 21 slew pins
-     - not read
-     - not read (ECO's two-corner view -24.9)
-     - not read
+     - every signal net routed again on the kept guides; 0 own hold cells; sign-off timing only: clock slew met, slew 21 pins at SS
+     - +41.9 (sign-off, timing checks only)
+     - 0
+     - -8.2 (func FF, 44 endpoints; shift FF -6.2, 3)
      - 0
      - 0 router violations (first pass 3,528 s, routing 9,472 s)
      - not read

@@ -66,9 +66,11 @@ first ECO, signed off on `base_eco`'s.
   slew to a margin stopped in detailed routing with DRT-1231 at a pin that
   no edit had touched. Its second try (commit a52c9c6) routes every signal
   net again on the kept global routes and pads hold only at the listed
-  pins; it routed to 0 violations (setup met and 21 slew pins in the
-  stage's own view) and was writing its GDS when these figures were
-  written; sign-off has not read it (`runs/15-top-eco.rst`).
+  pins; it routed to 0 violations and has a GDS. Sign-off's timing
+  checks alone on it: clock slew met, setup +41.9 ps, hold -8.2 ps at FF on
+  44 endpoints (ports into `u_tile0`), slew on 21 pins at SS; the full
+  sign-off has not run on it, and `base_eco` stays the result of record
+  (`runs/15-top-eco.rst`).
 - **Scan stagger** (`make check-stagger` on top-route-4): phases at 1.216,
   2.447 and 3.661 ns at SS (within 5% of 1.25, 2.5 and 3.75), 0.794, 1.596
   and 2.389 ns at TT, 0.562, 1.130 and 1.690 ns at FF; every phase join's
