@@ -52,7 +52,9 @@ TILE_FINAL_VIEWS := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_FINAL)/xbar_til
 tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
 tile-eco-views: $(TILE_ECO_LIBS) $(TILE_ECO_RESULTS)/xbar_tile_latency.txt
 
-$(TILE_ECO_STAMPS)/eco.inputs: FORCE
+# The source's GDS is a prerequisite, so that make builds the routed tile
+# first when it is the base build (a variant's is found or missing)
+$(TILE_ECO_STAMPS)/eco.inputs: $(TILE_ECO_SOURCE)/6_final.gds FORCE
 	$(if $(filter $(TILE_ECO_FROM),$(TILE_ECO_VARIANT)),$(error the ECO would overwrite its own source variant $(TILE_ECO_FROM)))
 	$(call tile_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TILE_ECO_SOURCE)/6_final.odb \
 	  $(TILE_ECO_SOURCE)/6_final.sdc,"$(TILE_LATE_ARGS) $(ECO_SETTINGS)")
@@ -88,38 +90,72 @@ TOP_ECO_VARIANT ?= $(TOP_ECO_FROM)_eco
 TOP_ECO_SOURCE := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO_VARIANT)
 TOP_ECO_STAMPS := $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)
-# The top's own settings, on the make command line of its ECO: sign-off read
-# its setup at +19.2 ps on top-route-4 (func SS) with the clock driver that
-# the ECO now times with, so a 10 ps margin leaves setup alone but for what
-# the slew repair costs; one round, since a round of the top costs about
-# as long as its first detailed routing pass.
+# The top's own settings (ps, and percent for slew), on the make command
+# line of its ECO.
+# - Setup: sign-off read +19.2 ps on top-route-4 (func SS) with the clock
+#   driver that the ECO times with, so a 10 ps margin leaves setup alone but
+#   for what the slew repair costs.
+# - One round, since a round of the top costs about as long as its first
+#   detailed routing.
+# - Hold: the stage's own pass sees the slow and the fast corner together,
+#   a view that is false at the fast corner (eco_hold_list.tcl), so it pads
+#   nothing above -100 ps. The misses of sign-off's modes are listed at the
+#   fast corner alone, one mode a session, below an 8 ps margin: the full
+#   reroute of the second round's try on base_eco moved port paths into the
+#   tiles by up to about 8 ps (runs/15-top-eco.rst).
+# - Slew: repaired to 15% under the limit first (eco_hook.tcl).
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_ROUNDS ?= 1
-TOP_ECO_SETTINGS := $(subst ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN),$(ECO_SETTINGS))
-# The ECO's hook (flow/top/eco_hook.tcl) pads the hold misses that only the
-# shift mode shows from a list (flow/top/eco_hold_pins.txt), and routes the
-# clock trunk's nets again at an odd multiple of the minimum width
-# (flow/top/eco_trunk_rule.tcl)
+TOP_ECO_HOLD_MARGIN ?= -100
+TOP_ECO_SLEW_MARGIN ?= 15
+TOP_HOLD_LIST_MARGIN ?= 8
+TOP_HOLD_LIST_MODES := func shift
+TOP_ECO_SETTINGS := ECO_CLOCK_DRIVER=$(ECO_CLOCK_DRIVER) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  HOLD_LIST_MARGIN=$(TOP_HOLD_LIST_MARGIN)
+# The hook (flow/top/eco_hook.tcl) pads the listed hold pins, repairs slew
+# to the margin and routes every signal net again on the kept global routes
 TOP_ECO_SCRIPTS := flow/top/eco_hook.tcl flow/top/eco_hold_pins.tcl flow/top/eco_hold_pins.txt \
-  flow/top/eco_trunk_rule.tcl
-TOP_ECO_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco_hook.tcl; \
-  $(TOP_LATE) FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+  flow/top/eco_hold_list.tcl $(foreach mode,$(TOP_HOLD_LIST_MODES),constraints/xbar_top.$(mode).sdc)
+TOP_ECO_LATE = $(TOP_LATE) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+TOP_ECO_LISTS := $(foreach mode,$(TOP_HOLD_LIST_MODES),$(TOP_ECO_RESULTS)/hold_list_$(mode).txt)
+TOP_ECO_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco_hook.tcl ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_HOLD_LISTS="$(TOP_ROOT)/flow/top/eco_hold_pins.txt $(abspath $(TOP_ECO_LISTS))"; \
+  $(TOP_ECO_LATE) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco2
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_STAMPS)/eco.inputs: FORCE
+# The source's GDS is a prerequisite, so that make builds the routed top
+# first when it is the base build (a variant's is found or missing)
+$(TOP_ECO_STAMPS)/eco.inputs: $(TOP_ECO_SOURCE)/6_final.gds FORCE
 	$(if $(filter $(TOP_ECO_FROM),$(TOP_ECO_VARIANT)),$(error the ECO would overwrite its own source variant $(TOP_ECO_FROM)))
 	$(call top_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) $(TOP_ECO_SOURCE)/6_final.odb \
-	  $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(TOP_ECO_SETTINGS)")
+	  $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_SOURCE)/6_final.spef $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(TOP_ECO_SETTINGS)")
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_STAMPS)/eco.inputs
+# Hold misses of one mode at the fast corner alone (eco_hold_list.tcl)
+$(TOP_ECO_RESULTS)/hold_list_%.txt: $(TOP_ECO_STAMPS)/eco.inputs
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_RESULTS)/eco_input.odb
+	cp $(TOP_ECO_SOURCE)/6_final.spef $(TOP_ECO_RESULTS)/eco_input.spef
+	cp constraints/xbar_top.$*.sdc $(TOP_ECO_RESULTS)/hold_list_$*.sdc
+	$(TOP_LATE) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS=fast HOLD_LIST_MODE=$* \
+	  HOLD_LIST_MARGIN=$(TOP_HOLD_LIST_MARGIN) HOLD_LIST_OUT=$(abspath $@) \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_hold_list.tcl RUN_LOG_NAME_STEM=5_3_hold_list_$* run
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_STAMPS)/eco.inputs $(TOP_ECO_LISTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_RESULTS)/eco_input.odb
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/eco_input.sdc
 	cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
 	$(TOP_ECO_ORFS) RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	@grep -q '^ECO: wires of [0-9]* signal nets removed' $(TOP_WORK)/logs/asap7/xbar_top/$(TOP_ECO_VARIANT)/5_4_eco.log || \
+	  { echo "top-eco: the hook's full reroute did not run (no 'ECO: wires of N signal nets removed' in 5_4_eco.log)"; \
+	    rm -f $@; exit 1; }
 
 # The tile's GDS is read by path, not made a prerequisite, so that the ECO
 # never starts the tile's flow
@@ -128,52 +164,35 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
 	NET_NAMES_ODB=$< openroad -exit -no_init flow/common/net_names.tcl
 	$(TOP_ECO_ORFS) do-finish do-gds
 
-# The top's second round
-#
-# The first round (base_eco) widened the clock trunk after its own timing
-# repair, so its hold repair and its slew repair worked on the old clock
-# and on placement estimates for the nets it changed: its result read 0
-# setup misses, 156 hold endpoints down to -11.5 ps at FF and 68 slew
-# violations on its own extraction (runs/15-top-eco.rst). A second round
-# starts from the first's result (variant base_eco2) with a hook of its own
-# (flow/top/eco2/hook.tcl): the hold misses that the flow's constraints do
-# not show, listed again on the first round's result
-# (flow/top/eco2/eco_hold_pins.txt), and the slew repair to a margin.
-# The stamps of the first round are left as they are, so that this round
-# never starts the first one again.
-TOP_ECO2_FROM ?= $(TOP_ECO_VARIANT)
-TOP_ECO2_VARIANT ?= $(TOP_ECO2_FROM)2
-TOP_ECO2_SOURCE := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO2_FROM)
+# A second round, from the first's result, with the same hook and settings
+# and the hold lists of its own input
+TOP_ECO2_FROM := $(TOP_ECO_VARIANT)
+TOP_ECO2_VARIANT := $(TOP_ECO_VARIANT)2
+TOP_ECO2_SOURCE := $(TOP_ECO_RESULTS)
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO2_VARIANT)
 TOP_ECO2_STAMPS := $(TOP_WORK)/stamps/$(TOP_ECO2_VARIANT)
-TOP_ECO2_SLEW_MARGIN ?= 15
-# Hold in this round pads the listed pins only. The ECO's session holds the
-# slow and the fast corner together, and there the fast view reads 156 hold
-# endpoints on the first round's result, down to -11.5 ps, where sign-off,
-# one corner at a time, reads three (-6.3 ps at worst), all listed: with
-# both corners loaded the stagger's generated clocks take the slow corner's
-# latency up to their delay lines at the fast corner too. The first try of
-# this round, with the 5 ps margin of the first, padded 266 of those
-# endpoints. The stage's own hold pass now pads only an endpoint below
-# -12 ps in that view, which the round's own edits would have made worse
-# than any on its input.
-TOP_ECO2_HOLD_MARGIN ?= -12
-TOP_ECO2_SCRIPTS := flow/top/eco2/hook.tcl flow/top/eco_hold_pins.tcl flow/top/eco2/eco_hold_pins.txt
-TOP_ECO2_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco2/hook.tcl \
-  ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN); \
-  $(TOP_LATE) FLOW_VARIANT=$(TOP_ECO2_VARIANT) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN)
-
-.PHONY: top-eco2
+TOP_ECO2_LISTS := $(foreach mode,$(TOP_HOLD_LIST_MODES),$(TOP_ECO2_RESULTS)/hold_list_$(mode).txt)
+TOP_ECO2_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco_hook.tcl ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_HOLD_LISTS="$(TOP_ROOT)/flow/top/eco_hold_pins.txt $(abspath $(TOP_ECO2_LISTS))"; \
+  $(TOP_ECO_LATE) FLOW_VARIANT=$(TOP_ECO2_VARIANT)
 
 top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 
 $(TOP_ECO2_STAMPS)/eco.inputs: $(TOP_ECO2_SOURCE)/6_final.gds FORCE
-	$(if $(filter $(TOP_ECO2_FROM),$(TOP_ECO2_VARIANT)),$(error the ECO would overwrite its own source variant $(TOP_ECO2_FROM)))
-	$(call top_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TOP_ECO2_SCRIPTS) $(TOP_ECO2_SOURCE)/6_final.odb \
-	  $(TOP_ECO2_SOURCE)/6_final.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(TOP_ECO_SETTINGS) ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) ECO2_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN)")
+	$(call top_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) $(TOP_ECO2_SOURCE)/6_final.odb \
+	  $(TOP_ECO2_SOURCE)/6_final.sdc $(TOP_ECO2_SOURCE)/6_final.spef $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(TOP_ECO_SETTINGS)")
 
-$(TOP_ECO2_RESULTS)/5_route.odb: $(TOP_ECO2_STAMPS)/eco.inputs
+$(TOP_ECO2_RESULTS)/hold_list_%.txt: $(TOP_ECO2_STAMPS)/eco.inputs
+	mkdir -p $(TOP_ECO2_RESULTS)
+	cp $(TOP_ECO2_SOURCE)/6_final.odb $(TOP_ECO2_RESULTS)/eco_input.odb
+	cp $(TOP_ECO2_SOURCE)/6_final.spef $(TOP_ECO2_RESULTS)/eco_input.spef
+	cp constraints/xbar_top.$*.sdc $(TOP_ECO2_RESULTS)/hold_list_$*.sdc
+	$(TOP_LATE) FLOW_VARIANT=$(TOP_ECO2_VARIANT) CORNERS=fast HOLD_LIST_MODE=$* \
+	  HOLD_LIST_MARGIN=$(TOP_HOLD_LIST_MARGIN) HOLD_LIST_OUT=$(abspath $@) \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_hold_list.tcl RUN_LOG_NAME_STEM=5_3_hold_list_$* run
+
+$(TOP_ECO2_RESULTS)/5_route.odb: $(TOP_ECO2_STAMPS)/eco.inputs $(TOP_ECO2_LISTS)
 	mkdir -p $(TOP_ECO2_RESULTS)
 	cp $(TOP_ECO2_SOURCE)/6_final.odb $(TOP_ECO2_RESULTS)/eco_input.odb
 	cp $(TOP_ECO2_SOURCE)/6_final.sdc $(TOP_ECO2_RESULTS)/eco_input.sdc

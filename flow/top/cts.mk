@@ -1,6 +1,7 @@
 # xbar_top: clock tree settings
 
-# The trunks run on M6 and M7 at twice the width and spacing (cts_post.tcl),
+# The trunks run on M6 and M7 at three times the width and twice the spacing
+# (cts_post.tcl),
 # and the trees are built and timed against that rule's wire model
 # (trunk.tcl). The buffer list serves the local trees below the taps.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl

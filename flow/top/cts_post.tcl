@@ -124,12 +124,16 @@ utl::report [format "Tile registers' mean: %.1f ps" [tile_target_ps]]
 
 # Trunk rule
 # Clock nets longer than 40 um, the port lines, the tile lines, the spine
-# trunk and the upper levels of the local trees, take twice the width and
-# spacing on M6 and M7, where they run (cts.mk). The rule is kept
-# off the lower layers: double-width stubs down to the sinks broke the kit's
-# rectangle-only rule on M4 and M5 (188 router violations left after 15
-# passes, all on these nets).
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# trunk and the upper levels of the local trees, take three times the
+# minimum width and twice the spacing on M6 and M7, where they run (cts.mk).
+# Twice the width broke the kit's M6.W.3 and M7.W.3, which bar a width at an
+# even multiple of the minimum (sign-off's DRC on top-route-4: 18 and 2
+# wires in the spine); the first ECO round of that build widened the rule to
+# three times and routed the trunk again clean (runs/15-top-eco.rst). The
+# rule is kept off the lower layers: double-width stubs down to the sinks
+# broke the kit's rectangle-only rule on M4 and M5 (188 router violations
+# left after 15 passes, all on these nets).
+create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 set dbu [$block getDbUnitsPerMicron]
 set trunks 0
 foreach port {clk aclk} {

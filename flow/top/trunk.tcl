@@ -142,11 +142,12 @@ proc clock_nets { net } {
 # Clock wire model
 # The placement estimate takes a net's wire model from its type, so every
 # net of the two clocks' networks is marked a clock net. Clock wires are
-# estimated at the trunk rule's width: half of M6's resistance per um, at
-# M6's capacitance. On the built trunk the global router's estimate put
-# every tile pin within 5 ps of this model, where M6's plain width read the
-# long lines up to 35 ps late. The local trees' nets keep the plain width,
-# so their registers came out about 14 ps later at global routing.
+# estimated at the trunk rule's width: a third of M6's resistance per um, at
+# M6's capacitance. On the built trunk at twice the width, the global
+# router's estimate put every tile pin within 5 ps of that rule's model,
+# where M6's plain width read the long lines up to 35 ps late. The local
+# trees' nets keep the plain width, so their registers came out about 14 ps
+# later at global routing.
 proc clock_wire_model { } {
   foreach port {clk aclk} {
     foreach net [clock_nets [[ord::get_db_block] findNet $port]] {
@@ -154,7 +155,7 @@ proc clock_wire_model { } {
     }
   }
   lassign [est::dblayer_wire_rc [[ord::get_db_tech] findLayer M6]] resistance capacitance
-  set_wire_rc -clock -resistance [expr { $resistance * 1e-9 / 2 }] \
+  set_wire_rc -clock -resistance [expr { $resistance * 1e-9 / 3 }] \
     -capacitance [expr { $capacitance * 1e9 }]
 }
 

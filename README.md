@@ -71,6 +71,15 @@ first ECO, signed off on `base_eco`'s.
   44 endpoints (ports into `u_tile0`), slew on 21 pins at SS; the full
   sign-off has not run on it, and `base_eco` stays the result of record
   (`runs/15-top-eco.rst`).
+- **The top's flow since those runs.** The tree stage now gives the
+  clock trunk three times the minimum width on M6 and M7 from the start
+  (the first ECO round's width), the repair on the global routes works to
+  a slew margin of 20%, and the ECO stage (`make top-eco`, and `make
+  top-eco2` for a second round) pads the hold misses of sign-off's func and
+  shift constraints as a session with the fast corner alone lists them,
+  repairs slew to a 15% margin and routes every signal net again on the
+  kept global routes. No figure above comes from this flow yet; the top is
+  being built again with it from synthesis.
 - **Scan stagger** (`make check-stagger` on top-route-4): phases at 1.216,
   2.447 and 3.661 ns at SS (within 5% of 1.25, 2.5 and 3.75), 0.794, 1.596
   and 2.389 ns at TT, 0.562, 1.130 and 1.690 ns at FF; every phase join's
