@@ -823,7 +823,8 @@ of both levels are now built to this split, at SS:
        centre; the AO22x2 mux alone takes about 49 ps
    * - trunk to each tile clock pin
      - 160 ps
-     - a buffered trunk on M6 and M7 at twice the width and spacing, from
+     - a buffered trunk on M6 and M7 at three times the minimum width and
+       twice the spacing, from
        the bottom-edge centre up the channel between columns 1 and 2 and
        along the spine to each tile pin, its branches matched in length
    * - ``clk`` port to any tile clock pin
@@ -889,8 +890,8 @@ balanced trunk along the spine, one tap for each stretch of about 75 um,
 instead of one tree of nine to ten levels over the whole spine. Each group
 is then padded at its root until its registers' mean arrival meets the
 tiles', counting a tile as its registers at its pin plus the tile's mean
-latency. Clock nets longer than 40 um take twice the width and spacing, on
-M6 and M7.
+latency. Clock nets longer than 40 um take three times the minimum width
+and twice the spacing, on M6 and M7.
 
 Hold
 ~~~~
@@ -947,24 +948,26 @@ and the hand-off read it.
 The flow times func alone, with clk and aclk from their own ports. In shift
 both trees take ``scan_clk`` through their muxes, so hold between the
 top's aclk and clk registers, and on the few bridge inputs that shift
-times, is seen only at sign-off. The top's ECO pads those endpoints from a
-list (``flow/top/eco_hold_pins.txt``), which a probe makes across the
-hierarchy on sign-off's netlists and parasitics
-(``scripts/probes/hold_list.tcl``).
+times, is seen only in sign-off's shift constraints. The flow's later
+stages also hold the slow and the fast corner in one session, where the
+stagger's generated clocks take the slow corner's latency up to their delay
+lines at the fast corner too, so that their fast view of hold is false.
+Before its repair the top's ECO therefore lists the hold misses of
+sign-off's func and shift constraints in sessions of their own with the
+fast corner alone loaded (``flow/top/eco_hold_list.tcl``), and pads each
+listed pin for its miss and an 8 ps margin (``flow/top/eco_hold_pins.tcl``);
+its own two-corner hold pass is left off.
 
-The top's ECO also routes the clock trunk's nets again at three times the
-minimum width on M6 and M7 (``flow/top/eco_trunk_rule.tcl``). The tree
-stage gives them twice the width and spacing, which the kit's M6.W.3 and
-M7.W.3 rules bar (an even multiple of the minimum width; 20 markers at
-top-route-4's sign-off), and at twice the width the far tiles' lines took
-31 to 52 ps in a single wire once routed, which spread the tile clock pins
-over 58 ps where the tree stage, on placement estimates, had matched them
-within 4.4 ps. Three times the width is an odd multiple and takes a third
-off the lines' resistance; the spacing stays at twice. The tree stage
-itself (``cts_post.tcl``) still writes the rule at twice the width, since
-changing it would rebuild the top from its tree; the next full build of the
-top takes the width into its tree stage and matches the lines on the global
-routes.
+The tree stage gives the clock trunk's nets three times the minimum width
+on M6 and M7 and twice the spacing (``cts_post.tcl``), and times the tree
+on that width's wire model (``trunk.tcl``). Twice the width, the first
+choice, broke the kit's M6.W.3 and M7.W.3 rules, which bar an even
+multiple of the minimum width (20 markers at top-route-4's sign-off), and
+at that width the far tiles' lines took 31 to 52 ps in a single wire once
+routed, which spread the tile clock pins over 58 ps where the tree stage,
+on placement estimates, had matched them within 4.4 ps. The first ECO
+round on top-route-4 widened the rule to three times and routed the trunk
+again; the tree stage now starts at that width.
 
 Sizes
 -----

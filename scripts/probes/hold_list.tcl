@@ -3,8 +3,10 @@
 # Loads both levels' final netlists and sign-off's parasitics as the flat
 # timing check does (scripts/flat_timing.tcl), then writes every endpoint
 # outside the tiles whose hold slack is under MARGIN ps, one "pin slack" line
-# each, to LIST; output ports are listed too. The top's ECO list (flow/top/eco_hold_pins.txt) was made
-# from these lines. Run with sta -no_init -exit and MODE, CORNER (SS, TT or
+# each, to LIST; output ports are listed too. The lists of the top's first
+# ECO rounds on top-route-4 and base_eco were made from these lines; the
+# ECO now lists its own on the hierarchical view at the fast corner
+# (flow/top/eco_hold_list.tcl). Run with sta -no_init -exit and MODE, CORNER (SS, TT or
 # FF), MARGIN, LIST, FLOW_HOME, TOP_NETLIST, TOP_SPEF, TILE_NETLIST and
 # TILE_SPEF in the environment.
 foreach name {MODE CORNER MARGIN LIST FLOW_HOME TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
