@@ -14,8 +14,6 @@ if { ![info exists ::eco_hold_pins_done] } {
   if { ![info exists ::env(ECO_HOLD_LISTS)] || [llength $::env(ECO_HOLD_LISTS)] == 0 } {
     utl::error FLW 920 "ECO: ECO_HOLD_LISTS names no list"
   }
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set needs [dict create]
   set sizes {}
   foreach list_file $::env(ECO_HOLD_LISTS) {
@@ -46,6 +44,8 @@ if { ![info exists ::eco_hold_pins_done] } {
       }
     }
   }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set resized 0
   foreach { name cell } $sizes {
     if { [get_lib_cells -quiet $cell] eq "" } {
