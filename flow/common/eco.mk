@@ -164,15 +164,17 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
 	NET_NAMES_ODB=$< openroad -exit -no_init flow/common/net_names.tcl
 	$(TOP_ECO_ORFS) do-finish do-gds
 
-# A second round, from the first's result, with the same hook and settings
-# and the hold lists of its own input
+# A second round, from the first's result, with the same settings, the
+# hold lists of its own input, and the first round's hook followed by the
+# listed repeaters (flow/top/eco2_hook.tcl, eco2_repeaters.txt)
+TOP_ECO2_SCRIPTS := flow/top/eco2_hook.tcl flow/top/eco2_repeaters.txt
 TOP_ECO2_FROM := $(TOP_ECO_VARIANT)
 TOP_ECO2_VARIANT := $(TOP_ECO_VARIANT)2
 TOP_ECO2_SOURCE := $(TOP_ECO_RESULTS)
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_ECO2_VARIANT)
 TOP_ECO2_STAMPS := $(TOP_WORK)/stamps/$(TOP_ECO2_VARIANT)
 TOP_ECO2_LISTS := $(foreach mode,$(TOP_HOLD_LIST_MODES),$(TOP_ECO2_RESULTS)/hold_list_$(mode).txt)
-TOP_ECO2_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco_hook.tcl ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+TOP_ECO2_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco2_hook.tcl ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_HOLD_LISTS="$(TOP_ROOT)/flow/top/eco_hold_pins.txt $(abspath $(TOP_ECO2_LISTS))"; \
   $(TOP_ECO_LATE) FLOW_VARIANT=$(TOP_ECO2_VARIANT)
@@ -180,7 +182,7 @@ TOP_ECO2_ORFS = export ECO_PRE_REPAIR_TCL=$(TOP_ROOT)/flow/top/eco_hook.tcl ECO_
 top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 
 $(TOP_ECO2_STAMPS)/eco.inputs: $(TOP_ECO2_SOURCE)/6_final.gds FORCE
-	$(call top_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) $(TOP_ECO2_SOURCE)/6_final.odb \
+	$(call top_inputs,$(abspath $@),$(ECO_SCRIPTS) $(TOP_ECO_SCRIPTS) $(TOP_ECO2_SCRIPTS) $(TOP_ECO2_SOURCE)/6_final.odb \
 	  $(TOP_ECO2_SOURCE)/6_final.sdc $(TOP_ECO2_SOURCE)/6_final.spef $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB),"$(TOP_LATE_ARGS) $(TOP_ECO_SETTINGS)")
 
 $(TOP_ECO2_RESULTS)/hold_list_%.txt: $(TOP_ECO2_STAMPS)/eco.inputs
