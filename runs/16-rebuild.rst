@@ -108,3 +108,98 @@ The fast-corner lists::
 Their worst slacks are sign-off's to the tenth of a picosecond in both
 modes (-4.4 and -5.2 ps, the same endpoints), where the ECO's two-corner
 session had read 286 endpoints on base_eco2 against sign-off's 44.
+
+The ECO's lines::
+
+   ECO before, slow setup: 0 endpoints, worst 0.0 ps, total 0.0 ps
+   ECO before, fast hold: 1 endpoints, worst -4.4 ps, total -4.4 ps
+   ECO before: 58 slew and 0 capacitance violations
+   ECO: from 3 lists, 38 hold cells inserted, 0 pins without setup slack for one, and 0 cells resized
+   [INFO RSZ-0034] Found 325 slew violations.
+   [INFO RSZ-0038] Inserted 170 buffers in 258 nets.
+   ECO: wires of 29748 signal nets removed, guides kept
+   ECO round 1: 276 cells new or resized, 0 hold cells
+   ECO round 1: 5659 violations after the incremental pass, 1144 s
+   ECO round 1: 1923 violations after a repair pass
+   ECO round 1: 65 violations after a repair pass
+   ECO round 1: 0 violations after a repair pass
+   ECO round 1: detailed routing took 3218 s
+   ECO after round 1, fast hold: 0 endpoints, worst 0.0 ps, total 0.0 ps
+   ECO after round 1: 2 slew and 0 capacitance violations
+   ECO: antenna violations 0
+
+Sign-off (``signoff run signoff/xbar_top.toml -j 6 --record`` at 1d46282,
+which changed only the pending rows)::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst wire28420/A 0.3746 ns (at most 0.32), wire28402/A 0.346 ns (at most 0.32)
+           (TT: 0.3662 and 0.3356 ns; FF: 0.364 and 0.3316 ns; shift the same)
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD 1.1077 % (at most 2); drop/VSS 1.186 % (at most 2)
+   PASS  drc          3 of 3 items passed, 2999 s
+           note: the deck ran on 341 of the die's 1701 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   figures: ... setup_slack_ns=0.036759 hold_slack_ns=0.002672 ...
+   SIGNOFF OPEN xbar_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The two slew pins are inputs of repeaters of the configuration address
+near the die's bottom edge (``wire28420`` at (240.6, 4.1) um, driven by
+``wire36576`` at (294.0, 102.1) um; ``wire28402`` at (243.0, 4.1) um,
+driven by ``load_slew28407`` at (242.9, 126.9) um). The miss hardly
+changes with the corner, so it is the route's resistance. A first try of
+the second round on this result showed the stage's repair counting both
+nets repaired with nothing inserted (``Found 2 slew violations``, 0
+resized, 0 buffers); it was stopped in its detailed routing, and the
+second round now puts a repeater halfway along each route
+(``flow/top/eco2_hook.tcl``).
+
+Own checks (``make own-checks`` on ``base_eco`` at both levels): every
+check passes::
+
+   PASS insertion_tile_registers_ps            593.03 ps  (limit <= 595 ps)
+   PASS insertion_top_registers_ps             527.89 ps  (limit <= 595 ps)
+   PASS skew_linked_tiles_ps                    96.15 ps  (limit <= 100 ps)
+   PASS hold_buffer_area_pct                     2.93 %   (limit < 8 %)
+   PASS slvt_cells_pct                           1.93 %   (limit <= 25 %)
+   PASS VDD_drop_with_tile_pct                   1.93 %   (limit <= 3 %)
+   PASS VSS_drop_with_tile_pct                   2.08 %   (limit <= 3 %)
+   PASS phase1_ps                             1259.45 ps  (SS)
+   PASS phase2_ps                             2490.36 ps  (SS)
+   PASS phase3_ps                             3732.00 ps  (SS)
+   SCAN SHIFT PASS: xbar_top, 8 chains of 8215 flops at most, 1079 shift bits and every flop compared
+   FOUR-STATE PASS: xbar_top, 7464 checks over 16 reset, 96 func and 4 shift cycles
+
+The trunk's width took the tile clock pins and the tiles' registers
+earlier at the tree stage, and the linked tiles' port registers now spread
+over 96.2 ps against 78.1 ps on top-route-4's first ECO result, 3.8 ps
+inside the limit; the tiles' registers reach 593.0 ps against 595. Both
+pass, with little margin.
+
+Flat timing (``make flat-timing``, both levels' sign-off netlists and
+parasitics)::
+
+   FLAT FAIL func SS setup slack -9.1 ps
+   FLAT PASS func SS hold slack 20.4 ps
+   FLAT PASS func FF setup slack 269.2 ps
+   FLAT FAIL func FF hold slack -5.4 ps
+   FLAT PASS shift SS setup slack 208.1 ps
+   FLAT PASS shift SS hold slack 21.4 ps
+   FLAT PASS shift FF setup slack 970.2 ps
+   FLAT PASS shift FF hold slack 2.4 ps
+
+The setup miss runs from ``u_config_bridge.cfg_addr[2]`` into ``u_tile0``'s
+``u_tile_config.request_addr[2]`` through ``wire28420``, whose input slew
+the flat view carries into the tile; the tile's view met it. The hold miss
+is on spine middle registers fed from the tiles' crossbar outputs
+(``u_tile3`` ``g_link[4].stored[6]`` to ``g_source[3].g_target[5]``'s
+middle ``data_out[6]``, -5.4 ps; seven endpoints at FF), which sign-off on
+the tile's fast view reads as met. The record's notes on the kit say the
+abstract counts a driving cell into every arc and that hold inside a block
+reads 4 to 6 ps worse flat than alone; the tile's views are written from
+the flow's constraints, which drive the data inputs (not the clock) with
+BUFx2. Which of the two makes these 5.4 ps was not traced in this run.
+
+The layout picture (``runs/pictures/xbar_top_route.png``) is the flow's
+final picture of ``base_eco``, scaled down.

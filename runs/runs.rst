@@ -350,3 +350,33 @@ that decided something are beside this table.
      - 0 router violations (first pass 3,528 s, routing 9,472 s)
      - not read
      - 15-top-eco
+   * - tile-route-3 and its ECO, rebuilt (variant base_eco)
+     - a207b69 (the tile's stages' files unchanged at 3857fbc)
+     - GDS and views; SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0 router violations (20 min 28 s; ECO rounds 768 and 785 s)
+     - not read
+     - 16-rebuild
+   * - top-route-5 (variant base)
+     - 9994a41
+     - routed, GDS; sign-off timing checks only
+     - +57.8 (sign-off)
+     - 0
+     - -5.2 (shift FF, 3 endpoints; func FF -4.4, 1)
+     - 0
+     - 0 router violations (41 min 27 s)
+     - not read
+     - 16-rebuild
+   * - top-route-5 ECO (variant base_eco)
+     - 3857fbc
+     - fast-corner hold lists, slew to a margin, every signal net routed again; SIGNOFF OPEN (slew, 2 pins)
+     - +36.8 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0 router violations (routing 3,218 s); sign-off DRC clean
+     - 4,533 (sign-off)
+     - 16-rebuild

@@ -16,97 +16,79 @@ along the bottom edge, configuration, scan and reset on the left edge.
 
 ## Status
 
-The tile is signed off (`SIGNOFF PASS xbar_tile`, both modes, run again
-into its default folder at `b92c5df`); the top is not. Each figure
-below names its run, and `runs/runs.rst` gives the commit of each run: the
-tile's ECO result `base_eco` (tile-route-3 and two ECO rounds) at
-`c88cfa9`, the top top-route-4 at `c88cfa9` on the views of the tile's
-first ECO, signed off on `base_eco`'s.
+Both levels were built again from synthesis, from an empty build folder
+and the committed files, at 8 threads (run record "Both levels built again
+from synthesis"). The tile repeated its earlier build exactly and is signed
+off; the top, with the clock trunk at three times the minimum width from
+its tree stage and an ECO that pads the hold misses listed at the fast
+corner alone, is open on two slew pins and on flat timing. The figures below
+come from the flow at commit `3857fbc` (the tile's stages read the same
+files as at `a207b69`); sign-off ran at `1d46282`, which changed only the
+pending rows; `runs/runs.rst` gives each run's commit.
 
-- **Tile (`base_eco`).** The scripted ECO stage took the routed base build
-  tile-route-3 from setup -28.8 ps on 131 endpoints to none in two rounds
-  (271 and 73 cells changed, 55 hold cells), each routed incrementally to
-  zero violations. Its timing now matches sign-off's: the ECO drives the
-  clock port as sign-off's modes do, which was the 11 ps between the flow
-  and sign-off, and it repairs without buffer removal, which had stopped a
-  second round (RSZ-0074). Sign-off (`runs/14-eco-closure.rst`): setup
-  +8.7 ps and hold +3.0 ps over both modes and three corners, no slew,
-  capacitance or clock miss; the run failed only on the three pending rows
-  that had nothing left under them, which are removed. Run again without
-  them (`--out build/signoff/xbar_tile.pass --record`): `SIGNOFF PASS
-  xbar_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
-  levels, faults, record`. The own
-  targets pass (`make check-targets-tile`): insertion 316.0 ps, skew
-  49.4 ps, IR 0.43% (VDD) and 0.41% (VSS) at 1.25x, hold cells 4.78%, SLVT
-  7.32%, utilization 51.66% at start and 58.66% routed. On its netlist
-  the scan simulation passes (`make scan-sim-tile`: eight chains of 958 or
-  959 flops, 128 functional cycles equal under two scan seeds), and `make
-  handoff-tile` wrote and read back its views (14 checks pass).
-- **Top (`base_eco`: top-route-4 and one ECO round).** top-route-4 was
-  built from synthesis on the routed tile's views and routed to zero
-  violations (`runs/14-eco-closure.rst`). Its ECO round (`make top-eco`,
-  `runs/15-top-eco.rst`) padded the shift-mode hold misses from a list,
-  repaired slew, and routed the clock trunk's 63 nets again at three times
-  the minimum width on M6 and M7 (twice broke the kit's M6.W.3/M7.W.3 and
-  spread the tile clock pins over 58 ps): 2 h 42 min of incremental detailed
-  routing to zero violations. Sign-off on `base_eco`: `SIGNOFF FAIL xbar_top
-  (not signed off): 24 passed; failed: drc, levels; open: slack, clocks,
-  electrical`, where drc and levels failed only on their old pending rows
-  (the M6/M7 width markers are gone, and levels read the tile's passing
-  run). Setup is met at every corner in both modes; open are hold -6.3 ps
-  at FF on 3 scan inputs in each mode, slew on 68 pins at SS (up to
-  0.4126 ns against 0.32), and clock slew 64.8 ps against 60 at TT on the 4
-  flops of one spine leaf. The own targets pass (`make check-targets-top`):
-  tile clock pins 226.5 to 273.3 ps, the tiles' registers up to 589.2 ps
-  and the top's 525.4 ps against 595, linked tiles' port registers 78.1 ps
-  of skew against 100, hold cells 2.89%, SLVT 1.81%, IR at 1.25x func 1.54%
-  and 1.67% (1.97% and 2.08% with the tile's share). `make scan-sim-top`
-  passes. A second ECO round (`make top-eco2`, variant `base_eco2`) that
-  pads the three hold endpoints, splits the slow clock leaf and repairs
-  slew to a margin stopped in detailed routing with DRT-1231 at a pin that
-  no edit had touched. Its second try (commit a52c9c6) routes every signal
-  net again on the kept global routes and pads hold only at the listed
-  pins; it routed to 0 violations and has a GDS. Sign-off's timing
-  checks alone on it: clock slew met, setup +41.9 ps, hold -8.2 ps at FF on
-  44 endpoints (ports into `u_tile0`), slew on 21 pins at SS; the full
-  sign-off has not run on it, and `base_eco` stays the result of record
-  (`runs/15-top-eco.rst`).
-- **The top's flow since those runs.** The tree stage now gives the
-  clock trunk three times the minimum width on M6 and M7 from the start
-  (the first ECO round's width), the repair on the global routes works to
-  a slew margin of 20%, and the ECO stage (`make top-eco`, and `make
-  top-eco2` for a second round) pads the hold misses of sign-off's func and
-  shift constraints as a session with the fast corner alone lists them,
-  repairs slew to a 15% margin and routes every signal net again on the
-  kept global routes. No figure above comes from this flow yet; the top is
-  being built again with it from synthesis.
-- **Scan stagger** (`make check-stagger` on top-route-4): phases at 1.216,
-  2.447 and 3.661 ns at SS (within 5% of 1.25, 2.5 and 3.75), 0.794, 1.596
-  and 2.389 ns at TT, 0.562, 1.130 and 1.690 ns at FF; every phase join's
-  setup and hold met at all three corners.
+- **Tile (`base_eco`).** tile-route-3 and its two ECO rounds, rebuilt:
+  the same router passes and the same 271 and 73 changed cells as before.
+  Sign-off (`signoff run signoff/xbar_tile.toml --record`): `SIGNOFF PASS
+  xbar_tile: 27 passed`, setup +8.7 ps and hold +3.0 ps over both modes and
+  three corners. Own targets pass (`make check-targets-tile`): insertion
+  316.0 ps, skew 49.4 ps, IR 0.43% (VDD) and 0.41% (VSS) at 1.25x; the scan
+  simulation and the four-state check pass.
+- **Top (`base_eco`: top-route-5 and one ECO round).** top-route-5
+  routed to zero violations in 41 min 27 s with setup +57.8 ps at sign-off
+  and no clock slew miss; its misses were hold at FF (-4.4 ps func, -5.2 ps
+  shift, 1 and 3 endpoints) and slew on 58 pins. The ECO (`make top-eco`)
+  listed the hold misses of sign-off's func and shift constraints at the
+  fast corner alone, whose worst slacks equal sign-off's, padded 38 pins,
+  repaired slew to a 15% margin and routed every signal net again (0
+  violations, 3,218 s). Sign-off (`signoff run signoff/xbar_top.toml
+  --record`): `SIGNOFF OPEN xbar_top (not signed off): 28 passed; open:
+  electrical`. Setup +36.8 ps and hold +2.7 ps over both modes and three
+  corners, clock checks pass, IR 1.11% (VDD) and 1.19% (VSS), DRC, LVS,
+  routing, gatesim (24 of 24), bench (17 of 17) and the levels check pass.
+  Open: slew at two repeater inputs of the configuration address, up to
+  0.3746 ns against 0.32 at SS, TT and FF (`signoff/pending`).
+- **Second ECO round (`make top-eco2`, variant `base_eco2`), running at
+  this commit.** It adds a repeater halfway along each of those two routes
+  (`flow/top/eco2_repeaters.txt`), which the stage's own repair had counted
+  repaired without changing, and pads the hold list of its own input. No
+  figure of it is here.
+- **Own checks** (`make own-checks` on `base_eco` at both levels): every
+  check passes. The top: tiles' registers up to 593.0 ps and the top's
+  527.9 ps against 595, linked tiles' port registers 96.2 ps of skew
+  against 100, hold cells 2.93%, SLVT 1.93%, IR at 1.25x func 1.50% and
+  1.67% (1.93% and 2.08% with the tile's share); the scan simulation
+  (eight chains of 8,206 to 8,215 flops), the four-state checks, the
+  floorplan rules and the stagger check pass.
+- **Scan stagger** (`make check-stagger` on the top's `base_eco`): phases at
+  1.259, 2.490 and 3.732 ns at SS (within 5% of 1.25, 2.5 and 3.75), 0.820,
+  1.623 and 2.432 ns at TT, 0.580, 1.147 and 1.719 ns at FF; every phase
+  join's setup and hold met at all three corners.
 - **Flat timing** (`make flat-timing`, both levels' sign-off netlists and
-  parasitics, `base_eco` at both): func SS setup +15.8 ps, hold +20.4 ps;
-  shift SS setup +185.5 ps, hold +21.4 ps; func FF and shift FF hold
-  -6.3 ps, the spine link register's scan input that sign-off names; setup
-  met in every case.
-- **CI.** `make ci` passed in a clean clone on `f2c9548` (`ci: 6 passed,
-  0 failed`); later commits change only the records and the docs.
+  parasitics, `base_eco` at both): fails in func. Func SS setup -9.1 ps,
+  from `u_config_bridge.cfg_addr[2]` into `u_tile0`'s request address
+  through the first of the two slow routes above; func FF hold -5.4 ps on
+  spine middle registers fed from the tiles' crossbar outputs, where
+  sign-off on the tile's fast view reads hold met. Shift passes (SS setup
+  +208.1, hold +21.4; FF hold +2.4 ps) and func SS hold +20.4 ps. Both
+  misses stand in `signoff/pending`.
+- **CI.** `make ci` passed in a clean clone on `9994a41` (`ci: 6 passed,
+  0 failed`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.7 ps, hold +3.0 ps over func and shift at SS, TT and FF; SIGNOFF PASS | `base_eco` sign-off |
-| clock, top | 1.0 GHz at SS | setup met in both modes at SS, TT and FF; hold -6.3 ps at FF in both modes (3 endpoints) | top `base_eco` sign-off |
-| throughput | 12.0 Gb/s on the slowest output | 12.0 (tile workload); top bench passes | `base_eco` and top-route-4 sign-off |
-| benches, coverage, mutants | every run passes; 90% of lines and branches | tile: 12 of 12 bench items, gatesim 18 of 18, coverage and mutants pass; top: 17 of 17 bench items, gatesim 24 of 24, coverage passes | `base_eco` and top-route-4 sign-off |
-| tile size | about 27,000 cells (restated to the synthesized 32,834 at depth 4) | 32,705 cells synthesized | `base_eco` sign-off |
+| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.7 ps, hold +3.0 ps over func and shift at SS, TT and FF; SIGNOFF PASS | tile `base_eco` sign-off |
+| clock, top | 1.0 GHz at SS | setup +36.8 ps, hold +2.7 ps over func and shift at SS, TT and FF; slew over on 2 pins; flat func SS setup -9.1 ps, flat func FF hold -5.4 ps | top `base_eco` sign-off; `make flat-timing` |
+| throughput | 12.0 Gb/s on the slowest output | 12.0 (tile workload); 12.019 (top bench) | `base_eco` sign-off at both levels |
+| benches, coverage, mutants | every run passes; 90% of lines and branches | tile: 12 of 12 bench items, gatesim 18 of 18, coverage and mutants pass; top: 17 of 17 bench items, gatesim 24 of 24, coverage and mutants pass | `base_eco` sign-off at both levels |
+| tile size | about 27,000 cells (restated to the synthesized 32,834 at depth 4) | 32,705 cells synthesized | tile `base_eco` sign-off |
 | tile outline | at most 10,240 um2 | 143.10 x 71.55 um (10,239 um2), 51.66% at start, 58.66% routed | `make check-targets-tile` on `base_eco` |
-| die | at most 162,500 um2 | 620.84 x 261.63 um (162,430 um2) | top-route-4 and `base_eco` |
-| insertion | 350 ps in a tile, 595 ps from the top root | tile 316.0 ps (late arrival with derates); top: tiles' registers up to 589.2 ps, top registers up to 525.4 ps | `make check-targets-tile` on `base_eco`; `make check-targets-top` on top `base_eco` |
-| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | tile 49.4 ps; linked tiles' port registers 78.1 ps | as above |
-| stagger | phases 1.25, 2.5, 3.75 ns at SS | 1.216, 2.447, 3.661 ns; joins met at SS, TT and FF | `make check-stagger` on top-route-4 |
-| IR drop | 2% per rail at sign-off; 3% at 1.25x the heavier load with the tile's share; tile 0.5% at 1.25x | tile 0.43% (VDD) and 0.41% (VSS) at 1.25x func (18.2 mW); top: sign-off's IR passes; 1.54% (VDD) and 1.67% (VSS) at 1.25x func fed at the bumps, 1.97% and 2.08% with the tile's share | `make check-targets-tile` on `base_eco`; top `base_eco` sign-off and `make check-targets-top` |
-| hold buffers | under 8% of cell area | tile 4.78%; top 2.89% | as above |
-| SLVT | at most 25% of cells | tile 7.32%; top 1.81% | as above |
+| die | at most 162,500 um2 | 620.84 x 261.63 um (162,430 um2) | top `base_eco` sign-off (goals) |
+| insertion | 350 ps in a tile, 595 ps from the top root | tile 316.0 ps; top: tiles' registers up to 593.0 ps, top registers up to 527.9 ps | `make check-targets-tile`, `make check-targets-top` on `base_eco` |
+| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | tile 49.4 ps; linked tiles' port registers 96.2 ps | as above |
+| stagger | phases 1.25, 2.5, 3.75 ns at SS | 1.259, 2.490, 3.732 ns; joins met at SS, TT and FF | `make check-stagger` on top `base_eco` |
+| IR drop | 2% per rail at sign-off; 3% at 1.25x the heavier load with the tile's share; tile 0.5% at 1.25x | tile 0.43% (VDD) and 0.41% (VSS) at 1.25x func; top sign-off 1.11% and 1.19%; 1.50% and 1.67% at 1.25x func fed at the bumps, 1.93% and 2.08% with the tile's share | `make check-targets-tile`; top `base_eco` sign-off and `make check-targets-top` |
+| hold buffers | under 8% of cell area | tile 4.78%; top 2.93% | as above |
+| SLVT | at most 25% of cells | tile 7.32%; top 1.93% | as above |
 
 Every miss stands in `signoff/pending` with its figure and run.
 
