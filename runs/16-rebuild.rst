@@ -194,7 +194,8 @@ The setup miss runs from ``u_config_bridge.cfg_addr[2]`` into ``u_tile0``'s
 the flat view carries into the tile; the tile's view met it. The hold miss
 is on spine middle registers fed from the tiles' crossbar outputs
 (``u_tile3`` ``g_link[4].stored[6]`` to ``g_source[3].g_target[5]``'s
-middle ``data_out[6]``, -5.4 ps; seven endpoints at FF), which sign-off on
+middle ``data_out[6]``, -5.4 ps; the report's five worst paths at FF all
+miss, -5.4 to -3.3 ps), which sign-off on
 the tile's fast view reads as met. The record's notes on the kit say the
 abstract counts a driving cell into every arc and that hold inside a block
 reads 4 to 6 ps worse flat than alone; the tile's views are written from
