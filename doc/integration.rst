@@ -13,13 +13,15 @@ interface specification, and the floorplan, clocking and budgets in the
 specification.
 
 Measured figures below name their run. Unless another run is named, they
-come from the present build: the top ``base_eco`` (top-route-4 and the
-first ECO round on its routed database) on the views of the tile
-``base_eco``, as ``make reports``, ``make handoff``, ``make
-check-targets-top`` and ``signoff run signoff/xbar_top.toml`` read them
-(run records "Top ECO" and "ECO closure"). A second ECO round of the top
-(``base_eco2``) changes the routing and the top's timing figures, but not
-the outline, the pins, the bumps or the chains.
+come from the earlier build's top ``base_eco`` (top-route-4 and the first
+ECO round on its routed database) on the views of the tile ``base_eco``, as
+``make reports``, ``make handoff``, ``make check-targets-top`` and ``signoff
+run signoff/xbar_top.toml`` read them (run records "Top ECO" and "ECO
+closure"). The present build, top-route-5 and its ECO (run record "Both
+levels built again from synthesis"), has the same outline, pins, bumps and
+chains and the same tile; its timing, clock insertion and IR figures differ,
+stand in the README and that record, and have not been carried into this
+document, whose reports and hand-off views were not written again for it.
 
 Outline
 -------
