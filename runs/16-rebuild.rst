@@ -204,3 +204,39 @@ BUFx2. Which of the two makes these 5.4 ps was not traced in this run.
 
 The layout picture (``runs/pictures/xbar_top_route.png``) is the flow's
 final picture of ``base_eco``, scaled down.
+
+Second round (variant ``base_eco2``)
+------------------------------------
+
+``make top-eco2`` from ``base_eco`` at a263ec0, with a repeater halfway
+along each of the two routes. Its lines::
+
+   Hold list func fast: worst hold slack 7.8 ps
+   Hold list func fast: 19 pins under 8 ps listed, 0 output ports left to sign-off
+   Hold list shift fast: worst hold slack 6.6 ps
+   Hold list shift fast: 4 pins under 8 ps listed, 0 output ports left to sign-off
+   ECO: from 3 lists, 19 hold cells inserted, 0 pins without setup slack for one, and 0 cells resized
+   ECO: BUFx12f_ASAP7_75t_R in front of wire28420/A at (267.7, 53.2) um
+   ECO: BUFx12f_ASAP7_75t_R in front of wire28402/A at (243.4, 65.6) um
+   ECO round 1: 54 cells new or resized, 0 hold cells
+   ECO round 1: 5701 violations after the incremental pass, 1302 s
+   ECO round 1: detailed routing took 3498 s
+   ECO after round 1, slow setup: 1 endpoints, worst -5.6 ps, total -5.6 ps
+   ECO after round 1: 3 slew and 0 capacitance violations
+
+Sign-off's timing checks on it (``--only slack,electrical,clocks``, out
+``build/signoff/xbar_top.eco2-timing``)::
+
+   fail slew/func/SS: 3 pins over; worst wire28402/A 0.3742 ns (at most 0.32), wire28420/A 0.3701 ns (at most 0.32)
+   fail setup/func/SS: -0.005626 ns (at least 0), u_config_bridge.cfg_addr[2]$_DFF_P_/QN to u_tile0/cfg_addr[2]; 1 of 14226 endpoints miss
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=1 setup_slack_ns=-0.005626 hold_slack_ns=0.006449
+
+The repeaters halved the routes' length from their drivers and left the
+slew at the two pins where it was, so the cause is not the route's length
+from the driver alone; the routes of the new nets (layers and detours near
+the die's bottom rows) were not read in this run, and the round is not
+the result of record. It is the third attempt at these two pins (the
+flow's repair on the global routes at a 20% margin, the ECO's repair at
+15% on the extracted routes, and these repeaters); ``base_eco`` stands
+with them open.

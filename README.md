@@ -47,11 +47,16 @@ pending rows; `runs/runs.rst` gives each run's commit.
   routing, gatesim (24 of 24), bench (17 of 17) and the levels check pass.
   Open: slew at two repeater inputs of the configuration address, up to
   0.3746 ns against 0.32 at SS, TT and FF (`signoff/pending`).
-- **Second ECO round (`make top-eco2`, variant `base_eco2`), running at
-  this commit.** It adds a repeater halfway along each of those two routes
+- **Second ECO round (`make top-eco2`, variant `base_eco2`).** It put a
+  repeater halfway along each of those two routes
   (`flow/top/eco2_repeaters.txt`), which the stage's own repair had counted
-  repaired without changing, and pads the hold list of its own input. No
-  figure of it is here.
+  repaired without changing, padded the 19 and 4 pins of its own hold
+  lists, and routed to 0 violations (3,498 s). Sign-off's timing checks on
+  it (`--only slack,electrical,clocks`): the same two pins still over, at
+  0.3742 and 0.3701 ns at SS, a third pin over, and setup -5.6 ps on
+  `cfg_addr[2]` into `u_tile0` from the added stage; hold +6.4 ps, clocks
+  pass. It did not close the miss, and `base_eco` stays the result of
+  record. Why the slew stays on the halved routes was not traced.
 - **Own checks** (`make own-checks` on `base_eco` at both levels): every
   check passes. The top: tiles' registers up to 593.0 ps and the top's
   527.9 ps against 595, linked tiles' port registers 96.2 ps of skew
