@@ -380,3 +380,13 @@ that decided something are beside this table.
      - 0 router violations (routing 3,218 s); sign-off DRC clean
      - 4,533 (sign-off)
      - 16-rebuild
+   * - top-route-5 ECO round 2 (variant base_eco2)
+     - a263ec0
+     - repeaters on the two slew pins' routes, hold lists; sign-off timing checks only
+     - -5.6 (sign-off, func SS, 1 endpoint)
+     - -5.6
+     - +6.4 (sign-off)
+     - 0
+     - 0 router violations (routing 3,498 s)
+     - not read
+     - 16-rebuild

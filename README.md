@@ -76,8 +76,8 @@ pending rows; `runs/runs.rst` gives each run's commit.
   sign-off on the tile's fast view reads hold met. Shift passes (SS setup
   +208.1, hold +21.4; FF hold +2.4 ps) and func SS hold +20.4 ps. Both
   misses stand in `signoff/pending`.
-- **CI.** `make ci` passed in a clean clone on `9994a41` (`ci: 6 passed,
-  0 failed`).
+- **CI.** `make ci` passed in a clean clone on `452969e` (`ci: 6 passed,
+  0 failed`); later commits change only the records and the docs.
 
 | target | specification | measured | run |
 |---|---|---|---|
