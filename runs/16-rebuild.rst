@@ -232,11 +232,17 @@ Sign-off's timing checks on it (``--only slack,electrical,clocks``, out
    PASS  clocks       10 of 10 items passed
    figures: period_ns=1 setup_slack_ns=-0.005626 hold_slack_ns=0.006449
 
-The repeaters halved the routes' length from their drivers and left the
-slew at the two pins where it was, so the cause is not the route's length
-from the driver alone; the routes of the new nets (layers and detours near
-the die's bottom rows) were not read in this run, and the round is not
-the result of record. It is the third attempt at these two pins (the
+The repeaters left the slew at the two pins where it was. A read of the
+routing guides of the two new nets on ``base_eco2`` (an openroad session on
+6_final.odb after the round) shows why: legalization put both repeaters at
+y = 80.2 um, at the spine's edge, not halfway, and each net's guides lie on
+M2 and M3 alone (M2 123 and 158 um, M3 82 and 89 um of guide box edge, no
+M4 or above), down the 9.83 um channel between two tiles to the die's
+bottom row at y = 4.05 um. The slow part is the run down the channel on
+the two thinnest layers, which a repeater at its top end does not shorten;
+the next attempt belongs in the channel's layers or in the loads' place,
+not in another buffer at the spine. The round is not the result of
+record. It is the third attempt at these two pins (the
 flow's repair on the global routes at a 20% margin, the ECO's repair at
 15% on the extracted routes, and these repeaters); ``base_eco`` stands
 with them open.

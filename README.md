@@ -56,7 +56,9 @@ pending rows; `runs/runs.rst` gives each run's commit.
   0.3742 and 0.3701 ns at SS, a third pin over, and setup -5.6 ps on
   `cfg_addr[2]` into `u_tile0` from the added stage; hold +6.4 ps, clocks
   pass. It did not close the miss, and `base_eco` stays the result of
-  record. Why the slew stays on the halved routes was not traced.
+  record. The routing guides show why: the repeaters were legalized at the
+  spine's edge, and both routes run down the 9.83 um channel between two
+  tiles on M2 and M3 alone.
 - **Own checks** (`make own-checks` on `base_eco` at both levels): every
   check passes. The top: tiles' registers up to 593.0 ps and the top's
   527.9 ps against 595, linked tiles' port registers 96.2 ps of skew
