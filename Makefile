@@ -17,6 +17,8 @@ include scripts/activity/activity.mk
 include scripts/handoff/handoff.mk
 
 SIGNOFF_JOBS ?= 4
+# --release for the release bars (signoff run --release: nothing may be open)
+SIGNOFF_FLAGS ?=
 CI_OUT := build/ci
 
 .PHONY: ci ci-tile-function ci-top-function ci-tile-flow ci-top-early check-floorplan-tile \
@@ -67,10 +69,10 @@ FLAT_CASES := func-SS func-FF shift-SS shift-FF
 .PHONY: signoff signoff-tile signoff-top flat-timing own-checks
 
 signoff-tile: $(TILE_FINAL_VIEWS)
-	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) -D results=$(TILE_FINAL)
+	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D results=$(TILE_FINAL)
 
 signoff-top: $(TOP_FINAL)/6_final.gds signoff-tile
-	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) -D results=$(TOP_FINAL) -D tile_views=$(TOP_TILE_DIR)
+	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D results=$(TOP_FINAL) -D tile_views=$(TOP_TILE_DIR)
 
 # Every case runs, and the target fails at the end if any case failed
 flat-timing:
