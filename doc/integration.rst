@@ -13,18 +13,13 @@ interface specification, and the floorplan, clocking and budgets in the
 specification.
 
 Measured figures below name their run. Unless another run is named, they
-come from the earlier build's top ``base_eco`` (top-route-4 and the first
-ECO round on its routed database) on the views of the tile ``base_eco``, as
+come from the block of record: the top ``base_eco_vt`` (top-route-5, its ECO
+with hold lists across the hierarchy and a stage of threshold-voltage swaps
+that includes the six clock muxes) on the views of the tile ``base_eco``, as
 ``make reports``, ``make handoff``, ``make check-targets-top`` and ``signoff
-run signoff/xbar_top.toml`` read them (run records "Top ECO" and "ECO
-closure"). The block of record is now ``base_eco_vt`` (top-route-5, its ECO
-and a stage of threshold-voltage swaps that includes the six clock muxes;
-run record "The top's ECO with hold lists across the hierarchy"), signed off
-with ``SIGNOFF PASS xbar_top``. It has the same outline, pins, bumps and
-chains and the same tile; its timing, clock insertion and IR figures differ
-and stand in the README and that record. Its hand-off views and reports were
-written again (``make handoff``, read back at both levels, and ``make
-reports``), and the figures below were not updated from them.
+run signoff/xbar_top.toml`` read them at commits ``c063411`` to ``a601e16``
+(run record "The top's ECO with hold lists across the hierarchy"). Both
+levels end with ``SIGNOFF PASS`` on these databases.
 
 Outline
 -------
@@ -132,17 +127,33 @@ top, in all                                2.0%          14.0 mV
 inside a tile                              0.4%          2.8 mV
 =========================================  ============  =========
 
-The heavier load is the functional workload. On the present build it draws
-134.04 mW at TT (the eight tiles 14.58 mW each) against 67.11 mW for random
-fill in shift (``make check-targets-top``), about 191 mA at 0.70 V, or
+The heavier load is the functional workload. On ``base_eco_vt`` it draws
+134.07 mW at TT (the eight tiles 14.58 mW each) against 67.15 mW for random
+fill in shift (``make check-targets-top``), about 192 mA at 0.70 V, or
 6.4 mA for each VDD bump on average.
 
 The grid meets its share. Sign-off, fed at the pads, reads 1.11% on VDD and
-1.20% on VSS against 2.0%. The project's check, fed at the bumps at 1.25
-times the functional load, reads 1.54% and 1.67% for the top and 1.97% and
-2.08% with the tile's share added, against 2.5% and 3%. The per-layer split
-of the drop is in ``make ir-reports`` and in the specification (Power
-grid).
+1.19% on VSS against 2.0%. The project's check, fed at the bumps at 1.25
+times the functional load (167.6 mW), reads 1.50% and 1.67% for the top and
+1.93% and 2.08% with the tile's share added, against 2.5% and 3%. Random fill in
+shift reads 0.47% and 0.73% at 1.25 times its load (0.90% and 1.14% with
+the tile's share).
+
+``make ir-reports`` (after ``make check-targets-tile check-targets-top`` and
+``make reports``) splits each drop by layer at the worst top cell and at the
+worst tile pin, into ``build/reports/xbar_top/ir``, with a map of the worst
+rail. At 1.25 times the functional load the worst top cell sits in the
+spine, at (413.0, 129.0) um on VSS, and the split there differs from the
+budget above: the bump into the straps and M9 down to M6 take 1.09 mV,
+M6 to M5 2.91 mV and M3 to M2 7.49 mV of the 11.73 mV. The drop is the
+lower grid's, under the spine's dense registers, and not the bumps'. At the
+worst tile pin (237.0, 15.0 um, VSS) the bump into the straps takes 4.47 mV,
+M9 to M6 1.53 mV and M6 to the tile pin 2.85 mV of 8.85 mV. The map (VSS on
+M1, ``runs/pictures/xbar_top_ir_map.png``) shows the drop in the spine
+between the tile rows, with its peaks at the spine's clock buffers
+(sign-off's worst VSS point is one, ``clkbuf_4_9_0_clock_tap_core_24_clk``);
+the tiles' areas are blank there, since their rails are the tile's own
+analysis.
 
 Clocks
 ------
@@ -163,34 +174,36 @@ chip must deliver both clocks to the pins with their rising edges aligned,
 because any offset between the pins adds to the paths between the two
 domains in the configuration bridge.
 
-Insertion in ps on the present build, in mode func, as late arrivals with
+Insertion in ps on ``base_eco_vt``, in mode func, as late arrivals with
 the 5% derate (``make reports``; arrivals inside the tile from the tile's
 views):
 
 ==========================================  =====================  =====================  =====================
 from the clock pin to                       SS                     TT                     FF
 ==========================================  =====================  =====================  =====================
-clock mux outputs of the tile pairs         116.0 to 116.7         91.8 to 92.0           76.6 to 76.9
-tile clock pins                             226.5 to 273.3         175.2 to 226.7         145.4 to 200.0
+clock mux outputs of the tile pairs         86.4 to 88.3           70.1 to 71.8           61.6 to 63.1
+tile clock pins                             188.7 to 254.4         148.1 to 214.8         126.5 to 193.9
 registers inside a tile, from its pin       266.5 to 315.9         190.7 to 228.3         147.9 to 180.6
-latest tile register                        589.2                  455.0                  380.6
-spine registers, min / mean / max           451.4 / 473.6 / 505.6  344.5 / 362.6 / 391.7  282.9 / 299.9 / 325.3
-top control registers on ``clk``            457.3 / 473.6 / 525.4  349.8 / 364.6 / 412.3  289.3 / 302.6 / 344.7
-AXI registers, from ``aclk``                491.7 / 496.9 / 501.7  386.8 / 391.6 / 396.2  327.6 / 332.8 / 337.7
-skew between linked tiles' port registers   78.1                   78.5                   79.3
+latest tile register                        570.4                  443.0                  374.5
+spine registers, min / mean / max           434.4 / 460.3 / 488.5  335.2 / 355.9 / 380.9  281.6 / 298.9 / 321.9
+top control registers on ``clk``            435.8 / 457.0 / 505.1  334.9 / 354.0 / 397.5  280.5 / 297.4 / 335.4
+AXI registers, from ``aclk``                489.9 / 492.0 / 495.1  384.5 / 386.9 / 390.0  326.5 / 329.4 / 332.5
+skew between linked tiles' port registers   97.0                   93.6                   92.0
 ==========================================  =====================  =====================  =====================
 
 The latest tile register adds the two rows above it, and the report drives
 the tile pin through a BUFx2 that the top does not have, which overstates it
 by about 20 ps at SS. The specification allows 595 ps from the root and
-100 ps of skew between linked tiles; both are met. The tile clock pins
-spread over 47 ps at SS, and the pair of tiles 1 and 2 is the widest.
+100 ps of skew between linked tiles; both are met, the skew with 3.0 ps
+to spare at SS. The tile clock pins spread over 65.7 ps at SS: the trunk
+is routed again by each ECO round, and the ECO left tile 1 latest and tile 2
+earliest, which is the widest linked pair.
 
 The port budgets count from the mean clock arrival at the top's registers,
 and that mean is what the chip must balance against. The registers that
 drive or take the video ports need their clock at the ``clk`` pin's arrival
-plus about 474 ps at SS (363 ps at TT, 300 ps at FF), and the AXI4-Lite
-master at the ``aclk`` pin's arrival plus about 497 ps (392 ps, 333 ps). An
+plus about 460 ps at SS (356 ps at TT, 299 ps at FF), and the AXI4-Lite
+master at the ``aclk`` pin's arrival plus about 492 ps (387 ps, 329 ps). An
 offset from that mean comes out of the port's budget on one side and out of
 its zero minimum delay on the other. The block's Liberty
 views give their arcs from the clock pins with this insertion included. They
@@ -219,9 +232,9 @@ driven by a BUFx2_ASAP7_75t_R and outputs loaded with 5 fF.
 ==========================  =====  ============  ================  =============================
 ports                       mode   clock         outside, max/min  slack, setup SS / worst hold
 ==========================  =====  ============  ================  =============================
-video, in and out           func   ``clk_core``  400 / 0 ps        +79.4 / +0.3 ps at FF
-``axil_*``                  func   ``clk_axi``   900 / 0 ps        +552.3 / +13.2 ps at FF
-``scan_in``, ``scan_out``   shift  ``clk_scan``  2.0 / 0 ns        +1,748.7 / -0.3 ps at FF
+video, in and out           func   ``clk_core``  400 / 0 ps        +54.9 / +15.3 ps at FF
+``axil_*``                  func   ``clk_axi``   900 / 0 ps        +571.0 / +17.4 ps at FF
+``scan_in``, ``scan_out``   shift  ``clk_scan``  2.0 / 0 ns        +1,740.6 / +28.4 ps at FF
 ``rst_n``                   both   none          1.0 ns max        met
 ``aresetn``                 both   none          2.0 ns max        met
 ``scan_en``                 both   none          constant          not timed
@@ -230,9 +243,11 @@ video, in and out           func   ``clk_core``  400 / 0 ps        +79.4 / +0.3 
 The video group holds ``vin_*`` and ``vout_*`` in both directions. The
 resets are bounded to the first synchroniser stage with hold cut. The scan
 ports are cut in func and the video and AXI4-Lite ports in shift, since no
-register captures them in that mode. The slack is from ``make reports`` on the
-present build: scan hold misses by 0.3 ps at FF on one endpoint
-(``scan_in[0]`` into ``u_tile0``), which the second ECO round pads.
+register captures them in that mode. The slack is from ``make reports`` on
+``base_eco_vt``, read on the tile's views; those views are late for hold at
+FF (see Clocks), so the hold column is about 12 ps optimistic on paths that
+leave a tile. Flat timing across the hierarchy (``make flat-timing``) meets
+hold by +4.5 ps in func and +5.6 ps in shift at FF.
 
 Resets
 ------
@@ -286,7 +301,7 @@ enable of each flop and the test enable of each clock gate, and it is not
 timed against any clock. On top-route-2 it reached its last load about
 2.5 ns after the pin at SS (2.10 ns to the pin of tile 7 and 0.41 ns inside
 tile-route-1, from a path query on the final parasitics); that query was
-not repeated on the present build. The scan
+not repeated on ``base_eco_vt``. The scan
 simulation waits 10 ns on each side of the change, and a tester should allow
 at least as much.
 
@@ -297,15 +312,15 @@ over the bump array. The top's registers on ``clk`` and ``aclk`` shift on
 phase 0.
 
 =====  =======  ==========  ==============================================
-phase  tiles    plan at SS  delay line output after phase 0, present build
+phase  tiles    plan at SS  delay line output after phase 0, ``base_eco_vt``
 =====  =======  ==========  ==============================================
 0      0 and 5  0           0
-1      2 and 7  1.25 ns     1.217 ns at SS, 0.794 at TT, 0.562 at FF
-2      4 and 1  2.50 ns     2.449 ns at SS, 1.596 at TT, 1.130 at FF
-3      6 and 3  3.75 ns     3.662 ns at SS, 2.389 at TT, 1.690 at FF
+1      2 and 7  1.25 ns     1.240 ns at SS, 0.809 at TT, 0.572 at FF
+2      4 and 1  2.50 ns     2.472 ns at SS, 1.612 at TT, 1.140 at FF
+3      6 and 3  3.75 ns     3.713 ns at SS, 2.421 at TT, 1.712 at FF
 =====  =======  ==========  ==============================================
 
-Each line is 80 inverting stages, about 15.2 ps a stage at SS, placed as a
+Each line is 80 inverting stages, about 15.5 ps a stage at SS, placed as a
 fixed group (``make reports``, stagger reports; ``make check-stagger``).
 Every phase join's setup and hold is met at the three corners.
 
@@ -315,18 +330,19 @@ a segment of top registers on phase 0, and leaves at ``scan_out[c]``. Each
 tile chain ends in a lockup latch (DLLx1) that is transparent while the tile
 clock is low. It holds the last bit for half a period, so a join to the next
 tile on the same phase or one quarter later keeps about a quarter period of
-hold (1.25 ns by plan; at least 1.46 ns at SS on the present build). The
+hold (1.25 ns by plan; at least 1.46 ns at SS on ``base_eco_vt``). The
 latch holds no bit itself and is not counted in the lengths.
 The join from the phase-3 register into the phase-0 segment runs backwards
 in time and has 1.25 ns of setup at SS by plan; the shift mode's setup slack
-is +185.5 ps at SS on the present build.
+is +232.8 ps at SS on ``base_eco_vt``.
 Functional paths between tiles on different phases are false in shift and
 are listed as such in the shift constraints.
 
 Lengths count flops. SDFH has only an inverted output, so a chain inverts
 where the table says so. The table is ``make handoff``'s scan table of the
-present build, traced on the final databases of the tile and the top
-(``base_eco``), and it equals the scan simulation's shift runs.
+block of record, traced on the final databases of the tile (``base_eco``)
+and the top (``base_eco_vt``), and it equals the scan simulation's shift
+runs.
 
 ======  ==========  =========  =========  =========
 chain   tile chain  inversion  top chain  inversion
@@ -372,10 +388,10 @@ Hand-off views and reports
 levels into ``build/handoff/xbar_top`` and ``build/handoff/xbar_tile``, reads
 each one back, and fails on a missing or empty view. ``HANDOFF_TOP_RESULTS``
 and ``HANDOFF_TILE_RESULTS`` select the results folders, and by default the
-flow brings the base build up to date first. The present views come from
-the tile's and the top's ``base_eco``, and the top is built on that tile;
-``make handoff-top`` read every view back (``HANDOFF READBACK PASS:
-xbar_top, 15 checks``).
+flow brings the final build up to date first. The present views come from
+the tile's ``base_eco`` and the top's ``base_eco_vt``, and the top is built
+on that tile; the read-back passed at both levels (``HANDOFF READBACK PASS:
+xbar_tile, 14 checks`` and ``xbar_top, 15 checks``).
 
 ===============================  ==================================================
 view                             file of ``xbar_top`` (``xbar_tile`` alike)
@@ -414,14 +430,19 @@ Open items
 
 ``signoff run signoff/xbar_top.toml`` on ``base_eco_vt`` ends with
 ``SIGNOFF PASS xbar_top: 29 passed`` (setup +54.9 ps and hold +6.6 ps over
-both modes and three corners, IR 1.11% and 1.19%), flat timing across the
-hierarchy meets in both modes at SS and FF, and the project's own targets
-are met (the latest tile register 570.4 ps from the ``clk`` pin at SS
-against 595, the tile clock pins between 188.7 and 254.4 ps). The project's
-list of open items (``signoff/pending``) is empty. Open here:
+both modes and three corners, IR 1.11% and 1.19%), and the tile with
+``SIGNOFF PASS xbar_tile: 27 passed``. Flat timing across the hierarchy
+meets in both modes at SS and FF, and the project's own targets are met
+(the latest tile register 570.4 ps from the ``clk`` pin at SS against 595,
+linked tiles' skew 97.0 ps against 100). The project's list of open items
+(``signoff/pending``) is empty. What an integrator should know:
 
-- This document. Its figures are the earlier build's; the hand-off views
-  and reports of ``base_eco_vt`` are written, and their figures are not
-  carried into it.
-
-The tile is signed off (``SIGNOFF PASS xbar_tile``).
+- The Liberty views are late for hold on paths from the block's outputs
+  (about 12 ps at FF; see Clocks). Time hold at the chip flat, or keep the
+  margin.
+- The skew between linked tiles has 3.0 ps to spare at SS. Each ECO round
+  routes the clock trunk again and moves the tile clock pins, so a further
+  ECO on the block needs the skew check again (``make check-targets-top``).
+- ``scan_en`` is not timed. Its arrival at the last load was read on an
+  earlier build (about 2.5 ns at SS) and not again on ``base_eco_vt``; a
+  tester should allow the 10 ns that the scan simulation allows.
