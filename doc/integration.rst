@@ -298,12 +298,25 @@ The six clock muxes are AND-OR gates from the kit and are not glitch free. A
 clock stopped high would put an edge on a mux output when ``scan_en``
 changes, so all three clocks must be low. ``scan_en`` also drives the scan
 enable of each flop and the test enable of each clock gate, and it is not
-timed against any clock. On top-route-2 it reached its last load about
-2.5 ns after the pin at SS (2.10 ns to the pin of tile 7 and 0.41 ns inside
-tile-route-1, from a path query on the final parasitics); that query was
-not repeated on ``base_eco_vt``. The scan
-simulation waits 10 ns on each side of the change, and a tester should allow
-at least as much.
+timed against any clock. ``make reports`` gives its arrival at its loads,
+flat across the hierarchy on sign-off's netlists and parasitics, with the
+pin driven by a BUFx2 (``scripts/reports/scan_en.tcl``, reports
+``build/reports/xbar_top/scan_en.SS.rpt`` and at TT and FF). On
+``base_eco_vt``, in ps from the pin:
+
+===================================  ======  ======  ======
+last load reached                    SS      TT      FF
+===================================  ======  ======  ======
+the stagger's six clock-mux selects  1,435   1,037   816
+the top's own flops                  2,454   1,785   1,412
+inside the earliest tile (tile 1)    558     414     344
+inside the latest tile (tile 6)      2,710   1,999   1,605
+===================================  ======  ======  ======
+
+The enable's repeater chain at the top runs along the die from column 0
+to column 3, so the tiles' last loads lie between 0.56 ns (column 0) and
+2.71 ns (column 3) at SS. The scan simulation waits 10 ns on each side of
+the change, and a tester should allow at least as much.
 
 The stagger delays ``scan_clk`` by a quarter period for each phase through
 lines of inverting kit cells, so at most two tiles shift on any edge. The
@@ -416,8 +429,9 @@ The reports come from these targets:
   clock and port group, the worst paths, insertion by register group and
   tile pin, skew between linked tiles and the stagger's phases, for both
   levels in both modes at SS, TT and FF, into ``build/reports`` with a
-  summary table. It adds the flat timing figures when ``make flat-timing``
-  has run.
+  summary table, and ``scan_en``'s arrival at its loads at each corner. It
+  adds the flat timing figures when ``make flat-timing`` has run, and reads
+  sign-off's netlists and parasitics for the ``scan_en`` report.
 - ``make check-targets-top`` writes the project's clock, cell, power and IR
   figures of the top into ``build/targets/xbar_top``, with the drop fed at
   the bumps at 1.25 times each load. Today it is the source of the project's
@@ -443,6 +457,5 @@ linked tiles' skew 97.0 ps against 100). The project's list of open items
 - The skew between linked tiles has 3.0 ps to spare at SS. Each ECO round
   routes the clock trunk again and moves the tile clock pins, so a further
   ECO on the block needs the skew check again (``make check-targets-top``).
-- ``scan_en`` is not timed. Its arrival at the last load was read on an
-  earlier build (about 2.5 ns at SS) and not again on ``base_eco_vt``; a
-  tester should allow the 10 ns that the scan simulation allows.
+- ``scan_en`` is not timed. It reaches its last load 2.71 ns after the pin
+  at SS; a tester should allow the 10 ns that the scan simulation allows.

@@ -73,7 +73,7 @@ define reports_session
   fi
 endef
 
-.PHONY: reports reports-tile reports-top reports-table reports-flat
+.PHONY: reports reports-tile reports-top reports-table reports-flat reports-scan-en-broken
 
 $(REPORTS_OUT)/xbar_tile/%.rpt: FORCE
 	@$(call reports_session,tile.tcl,LEVEL=xbar_tile MODE=$(reports_mode) CORNER=$(reports_corner) \
@@ -113,10 +113,11 @@ reports-tile: REPORTS_CLEAN := $(REPORTS_OUT)/xbar_tile
 reports-tile: REPORTS_RUN := $(REPORTS_TILE_SESSIONS)
 reports-tile: REPORTS_SHOWN := $(REPORTS_TILE_SESSIONS)
 reports-top: REPORTS_CLEAN := $(REPORTS_OUT)/xbar_top $(REPORTS_OUT)/tile_views
-reports-top: REPORTS_RUN := $(REPORTS_VIEW_SESSIONS) $(REPORTS_TOP_SESSIONS)
+reports-top: REPORTS_RUN := $(REPORTS_VIEW_SESSIONS) $(REPORTS_TOP_SESSIONS) $(REPORTS_SCAN_EN_SESSIONS)
 reports-top: REPORTS_SHOWN := $(REPORTS_TOP_SESSIONS)
 reports: REPORTS_CLEAN := $(REPORTS_OUT)
-reports: REPORTS_RUN := $(REPORTS_TILE_SESSIONS) $(REPORTS_VIEW_SESSIONS) $(REPORTS_TOP_SESSIONS)
+reports: REPORTS_RUN := $(REPORTS_TILE_SESSIONS) $(REPORTS_VIEW_SESSIONS) $(REPORTS_TOP_SESSIONS) \
+  $(REPORTS_SCAN_EN_SESSIONS)
 reports: REPORTS_SHOWN := $(REPORTS_TILE_SESSIONS) $(REPORTS_TOP_SESSIONS)
 
 reports reports-tile reports-top:
@@ -162,3 +163,34 @@ reports-flat:
 	    fi; \
 	    grep -s '^tns' $(FLAT_OUT)/$$case.rpt | sed 's/^/    setup /' || true; \
 	  done; } | tee $(REPORTS_OUT)/flat.txt
+
+# scan_en's arrival at its loads, flat across the hierarchy on sign-off's
+# netlists and parasitics (as make flat-timing reads them), at each corner
+REPORTS_SCAN_EN_SESSIONS := $(foreach corner,$(REPORTS_CORNERS),$(REPORTS_OUT)/xbar_top/scan_en.$(corner).rpt)
+reports_scan_en = CORNER=$(1) FLOW_HOME=$(FLOW_HOME) \
+  TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(2) \
+  TILE_NETLIST=$(FLAT_TILE)/layout/final.v TILE_SPEF=$(FLAT_TILE)/parasitics/$(1).spef \
+  REPORT=$(3) sta -no_init -exit $(REPORTS_DIR)/scan_en.tcl
+
+$(REPORTS_OUT)/xbar_top/scan_en.%.rpt: FORCE
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@$(call reports_scan_en,$*,$(FLAT_TOP)/parasitics/$*.spef,$@) > $(@:.rpt=.log) 2>&1; \
+	  status=$$?; grep '^SCAN_EN' $(@:.rpt=.log); \
+	  if [ $$status -ne 0 ] || ! grep -q '^Latest: ' $@ 2>/dev/null; then \
+	    echo "FAIL $@: the session failed"; tail -n 3 $(@:.rpt=.log); exit 1; \
+	  fi
+
+# Bad inputs, where the report must fail: a missing parasitics file, and a
+# corner that the kit does not have
+reports-scan-en-broken:
+	@mkdir -p $(REPORTS_OUT)/broken; failed=0; \
+	for case in "SS missing.spef" "XX $(FLAT_TOP)/parasitics/SS.spef"; do \
+	  set -- $$case; \
+	  if $(call reports_scan_en,$$1,$$2,$(REPORTS_OUT)/broken/scan_en.rpt) > $(REPORTS_OUT)/broken/scan_en.log 2>&1; then \
+	    echo "FAIL scan_en report passed on corner $$1 with $$2"; failed=1; \
+	  else \
+	    echo "ok   scan_en report failed on corner $$1 with $$2: $$(grep -m1 '^SCAN_EN FAIL' $(REPORTS_OUT)/broken/scan_en.log)"; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -142,7 +142,7 @@ present.
 | `make top-route`, `make top-final` | the top to routing and to GDS on the routed tile's views; `TOP_VARIANT` and `TOP_TILE_VARIANT` select variants |
 | `make tile-eco`, `make top-eco`, `make top-eco2`, `make top-eco-swap` | the ECO stage on a routed database, into a variant of its own (`TILE_ECO_FROM`, `TILE_ECO_VARIANT`); the top's second round starts from the first's result; `top-eco-swap` gives the first round's result the listed threshold-voltage swaps (`flow/top/eco_swaps.txt`, variant `base_eco_vt`). Sign-off, the own checks, the reports and the hand-off read the tile's ECO result (`TILE_FINAL`: `base_eco`) and the top's swapped one (`TOP_FINAL`: `base_eco_vt`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs and scan-chain definitions of both levels, read back |
-| `make reports` | timing and clock reports of both levels in both modes at SS, TT and FF |
+| `make reports`, `make ir-reports` | timing and clock reports of both levels in both modes at SS, TT and FF, and `scan_en`'s arrival at its loads; then the IR reports of both loads, split by layer, with a map (after `make check-targets-tile check-targets-top`) |
 | `make activity-tile`, `make activity-top` | switching activity of the functional workload and of random scan fill on the final netlists, for the power and IR targets |
 | `make check-targets-selftest`, `make *-broken` | each own check on a bad input, where it must fail |
 
