@@ -71,7 +71,9 @@ FLAT_CASES := func-SS func-FF shift-SS shift-FF
 signoff-tile: $(TILE_FINAL_VIEWS)
 	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D results=$(TILE_FINAL)
 
-signoff-top: $(TOP_FINAL)/6_final.gds signoff-tile
+# The tile's run must come first (make signoff orders them); as a prerequisite
+# here it ran a second time inside make signoff
+signoff-top: $(TOP_FINAL)/6_final.gds
 	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D results=$(TOP_FINAL) -D tile_views=$(TOP_TILE_DIR)
 
 # Every case runs, and the target fails at the end if any case failed

@@ -42,6 +42,9 @@ REPORTS_VIEW_SESSIONS := $(foreach corner,$(REPORTS_CORNERS),$(REPORTS_OUT)/tile
 REPORTS_TOP_SESSIONS := $(foreach mode,$(REPORTS_MODES),$(foreach corner,$(REPORTS_CORNERS), \
   $(REPORTS_OUT)/xbar_top/$(mode).$(corner).rpt))
 
+# scan_en's arrival at its loads (rules at the end of this file)
+REPORTS_SCAN_EN_SESSIONS := $(foreach corner,$(REPORTS_CORNERS),$(REPORTS_OUT)/xbar_top/scan_en.$(corner).rpt)
+
 REPORTS_TILE_SECTIONS := Source Parasitics Constraint_checks Slack_by_clock Slack_by_port_group \
   Worst_paths Clock_insertion_by_register_group Clock_skew Summary End_of_report
 REPORTS_VIEW_SECTIONS := Source Parasitics Constraint_checks Clock_insertion_by_register_group \
@@ -166,7 +169,6 @@ reports-flat:
 
 # scan_en's arrival at its loads, flat across the hierarchy on sign-off's
 # netlists and parasitics (as make flat-timing reads them), at each corner
-REPORTS_SCAN_EN_SESSIONS := $(foreach corner,$(REPORTS_CORNERS),$(REPORTS_OUT)/xbar_top/scan_en.$(corner).rpt)
 reports_scan_en = CORNER=$(1) FLOW_HOME=$(FLOW_HOME) \
   TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(2) \
   TILE_NETLIST=$(FLAT_TILE)/layout/final.v TILE_SPEF=$(FLAT_TILE)/parasitics/$(1).spef \
