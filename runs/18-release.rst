@@ -68,3 +68,21 @@ Detailed routing of the ECO went through 5,511, 1,718, 51, 1 and 0
 violations. The swap stage then gave the 20 listed instances their other
 flavour on the routed database (``Swap: 20 instances given another
 flavor``), the six stagger clock muxes among them, at about 11:48.
+
+make signoff ran the tile's sign-off a second time before the top's, since
+the top's sign-off target listed it as a prerequisite (its same verdict,
+about 14 minutes); that target no longer does (c27fe33). The clone was
+brought to c27fe33 and 9d82b1b during the top's sign-off; those commits
+change the Makefile's sign-off order, the reports' scripts and the README,
+and no stage input.
+
+The top's sign-off with the release bars, from about 12:08, 2,492 s for
+DRC, the longest check::
+
+   figures: bench_cycles=2485 bench_min_output_gbps=12.019 ... synth_cells=9937 die_area_um2=1.6243e+05 ... power_mw=132.41 period_ns=1 setup_slack_ns=0.054917 hold_slack_ns=0.006622 timed_endpoints=22243 exceptions=17 excepted_endpoints=8934 max_delays_ns=3 multicycles=5
+   SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +54.9 ps and hold +6.6 ps, the figures of the block of record; the
+record check passes (20 of 20), and so do bench (17 of 17 without the
+extra bench), coverage, mutants, gatesim (24 of 24), DRC, LVS, IR and the
+levels check, which reads the tile's run above.

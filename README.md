@@ -76,8 +76,10 @@ run's commit. Release 1.0 is not cut.
 - **Open.** Release 1.0 is not cut: its build (`make signoff
   SIGNOFF_FLAGS=--release` from an empty build folder in a fresh clone,
   then `make handoff`) is running at `fff29de`, and so far gives `SIGNOFF
-  PASS xbar_tile: 28 passed` with the release bars, the same figures as
-  above (run record "Release 1.0 build"). `signoff/pending` is empty.
+  PASS xbar_tile: 28 passed` and `SIGNOFF PASS xbar_top: 30 passed` with
+  the release bars, the same figures as above (run record "Release 1.0
+  build"); its flat timing, own checks and hand-off are running.
+  `signoff/pending` is empty.
 
 | target | specification | measured | run |
 |---|---|---|---|
