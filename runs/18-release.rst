@@ -86,3 +86,31 @@ Setup +54.9 ps and hold +6.6 ps, the figures of the block of record; the
 record check passes (20 of 20), and so do bench (17 of 17 without the
 extra bench), coverage, mutants, gatesim (24 of 24), DRC, LVS, IR and the
 levels check, which reads the tile's run above.
+
+Flat timing and the own checks
+------------------------------
+
+Flat timing (``make flat-timing`` inside ``make signoff``) on the release's
+sign-off netlists and parasitics::
+
+   FLAT PASS func SS setup slack 15.8 ps
+   FLAT PASS func SS hold slack 20.4 ps
+   FLAT PASS func FF setup slack 269.7 ps
+   FLAT PASS func FF hold slack 4.5 ps
+   FLAT PASS shift SS setup slack 232.8 ps
+   FLAT PASS shift SS hold slack 21.4 ps
+   FLAT PASS shift FF setup slack 970.2 ps
+   FLAT PASS shift FF hold slack 5.6 ps
+
+``make own-checks``: every check passed. Tile insertion 315.95 ps, skew
+49.44 ps, hold cells 4.78%, SLVT 7.32%, IR at 1.25x 0.43% and 0.41%; top:
+tile registers 570.35 ps and top registers 505.11 ps from the root, linked
+tiles' skew 96.98 ps, hold cells 2.92%, SLVT 1.94%, IR at 1.25x 1.50% and
+1.67% (1.93% and 2.08% with the tile's share); stagger phases 1,240.03,
+2,471.78 and 3,712.90 ps at SS; scan simulation (every flop compared, eight
+chains of 8,206 to 8,215 flops at the top) and four-state pass at both
+levels. ``make signoff`` ended at 13:39 (6 h 27 min from 07:12) with
+``signoff: every part passed``. Every figure equals the block of record's.
+
+``make handoff``, ``make reports`` and ``make ir-reports`` were started at
+14:25 in the same clone.

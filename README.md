@@ -14,80 +14,40 @@ The routed tile (143.10 x 71.55 um, tile-route-3, the ECO's base), as drawn by t
 final report: the link pins along the spine edge at the top, the video pins
 along the bottom edge, configuration, scan and reset on the left edge.
 
-## Status
+## Status: release 1.0
 
-Both levels are signed off by the `signoff` command (`SIGNOFF PASS
-xbar_tile: 27 passed`, `SIGNOFF PASS xbar_top: 29 passed`), flat timing
-across the hierarchy meets in both modes at SS and FF, and every one of the
-project's own checks passes. The tile is the base build's ECO result; the
-top is top-route-5 with its ECO run again (at `4bb7835`) and a stage of 20
-listed threshold-voltage swaps on the routed database (run record "The
-top's ECO with hold lists across the hierarchy"). The top's figures come
-from the flow at `834cb05` and sign-off at `a2d7812`; the tile's from the
-flow at `3857fbc` and its sign-off at `1d46282`; `runs/runs.rst` gives each
-run's commit. Release 1.0 is not cut.
+Release 1.0 (tag `v1.0`, `doc/releases.rst`) is the build made from an
+empty build folder in a fresh clone with `make signoff
+SIGNOFF_FLAGS=--release` (both levels to GDS, `signoff run --release` at
+each level, flat timing in both modes at SS and FF, and `make own-checks`),
+at `fff29de` and later commits that change no stage input (run record
+"Release 1.0 build"). It ended with `signoff: every part passed`:
+`SIGNOFF PASS xbar_tile: 28 passed` and `SIGNOFF PASS xbar_top: 30
+passed` with the release bars, every flat case and every own check met.
+Every figure in the table equals the one of the runs that first signed the
+block off (`runs/runs.rst`): the tile's from its flow at `3857fbc`, the
+top's from its flow at `834cb05`, and all of them again in the release
+build. `signoff/pending` is empty.
 
-- **Tile (`base_eco`).** tile-route-3 and its two ECO rounds. Sign-off
-  (`signoff run signoff/xbar_tile.toml --record`): `SIGNOFF PASS
-  xbar_tile: 27 passed`, setup +8.7 ps and hold +3.0 ps over both modes and
-  three corners. Own targets pass (`make check-targets-tile`): insertion
-  316.0 ps, skew 49.4 ps, IR 0.43% (VDD) and 0.41% (VSS) at 1.25x; the scan
-  simulation and the four-state check pass.
-- **Top (`base_eco_vt`).** top-route-5 (routed to zero violations, setup
-  +57.8 ps, hold -4.4 ps at FF, 58 slew pins at sign-off), then one ECO
-  round (`make top-eco`) that pads the hold misses listed at the fast corner
-  from sign-off's two modes on the tiles' views and across the hierarchy
-  (226 cells; the tile's fast view reads its outputs about 12 ps late for
-  hold), moves the two configuration-address repeaters whose routes ran
-  down a channel and back along the die's bottom rows to the channel's
-  foot, repairs slew and routes every signal net again (0 violations,
-  3,266 s); then the listed swaps (`make top-eco-swap`): one inverter for
-  the one slew pin left, the inverter and five repeaters on each of two
-  configuration write-data routes that flat timing read short, and the six
-  clock muxes of the stagger, the only RVT cells on the tiles' clock paths.
-  Sign-off (`signoff run signoff/xbar_top.toml --record`): `SIGNOFF PASS
-  xbar_top: 29 passed`. Setup +54.9 ps and hold +6.6 ps over both modes and
-  three corners, slew and capacitance met, clock checks pass, IR 1.11%
-  (VDD) and 1.19% (VSS); DRC, LVS, routing, gatesim, bench (17 of 17),
-  mutants and the levels check pass.
-- **Own checks** (`make own-checks`, top `base_eco_vt`, tile `base_eco`):
-  every check passes. The top's tiles' registers reach 570.4 ps from the
-  root and its own registers 505.1 ps against 595; linked tiles' port
-  registers 97.0 ps of skew against 100; hold cells 2.92% and SLVT 1.94% of
-  the top's cells; IR at 1.25x func fed at the bumps 1.50% (VDD) and 1.67%
-  (VSS), 1.93% and 2.08% with the tile's share. The scan simulation (eight
-  chains of 8,206 to 8,215 flops, every flop compared), the four-state
-  checks, the floorplan rules and the stagger check pass.
-- **Scan stagger** (`make check-stagger`): phases at 1.240, 2.472 and
-  3.713 ns at SS (within 5% of 1.25, 2.5 and 3.75), 0.809, 1.612 and
-  2.421 ns at TT, 0.572, 1.140 and 1.712 ns at FF; every phase join's setup
-  and hold met at all three corners.
-- **Flat timing** (`make flat-timing`, both levels' sign-off netlists and
-  parasitics): passes in both modes at SS and FF. Func: SS setup +15.8 ps
-  (inside the tiles), SS hold +20.4 ps, FF setup +269.7 ps, FF hold
-  +4.5 ps; shift: SS setup +232.8 ps, SS hold +21.4 ps, FF setup
-  +970.2 ps, FF hold +5.6 ps.
-- **CI.** `make ci` passed in a clean clone on `a2d7812` (`ci: 6 passed,
-  0 failed`), as it had on `a391e84`; later commits change only the
-  records and the docs.
-- **Hand-off.** `make handoff` and `make reports` ran on `base_eco_vt`
-  (at `c063411`): `HANDOFF READBACK PASS` at both levels, and every report
-  written.
-- **Open.** Release 1.0 is not cut: its build (`make signoff
-  SIGNOFF_FLAGS=--release` from an empty build folder in a fresh clone,
-  then `make handoff`) is running at `fff29de`, and so far gives `SIGNOFF
-  PASS xbar_tile: 28 passed` and `SIGNOFF PASS xbar_top: 30 passed` with
-  the release bars, the same figures as above (run record "Release 1.0
-  build"); its flat timing, own checks and hand-off are running.
-  `signoff/pending` is empty.
+- **Closed:** every target below, at both levels and in both modes. CI
+  (`make ci`) passed in a clean clone on `fff29de` (`ci: 6 passed, 0
+  failed`).
+- **Open:** `make handoff`, `make reports` and `make ir-reports` of the
+  release build were started after its sign-off and had not ended when
+  this was written; the same targets passed on the same databases in the
+  build of record (`HANDOFF READBACK PASS` at both levels, every report
+  written). Known weaknesses, in the integration notes (Open items): the
+  Liberty views are about 12 ps late for hold on the block's outputs,
+  linked tiles' skew has 3.0 ps to spare, and `scan_en` is untimed
+  (2.71 ns to its last load at SS).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.7 ps, hold +3.0 ps over func and shift at SS, TT and FF; SIGNOFF PASS | tile `base_eco` sign-off |
+| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.7 ps, hold +3.0 ps over func and shift at SS, TT and FF; SIGNOFF PASS | tile `base_eco` sign-off; release build |
 | clock, top | 1.0 GHz at SS | setup +54.9 ps, hold +6.6 ps over func and shift at SS, TT and FF; SIGNOFF PASS; flat timing met in both modes at SS and FF (func SS setup +15.8 ps, func FF hold +4.5 ps) | top `base_eco_vt` sign-off; `make flat-timing` |
 | throughput | 12.0 Gb/s on the slowest output | 12.0 (tile workload); 12.019 (top bench) | sign-off at both levels |
 | benches, coverage, mutants | every run passes; 90% of lines and branches | tile: 12 of 12 bench items, gatesim 18 of 18, coverage and mutants pass; top: 17 of 17 bench items, gatesim 24 of 24, coverage and mutants pass | sign-off at both levels |
-| tile size | about 27,000 cells (restated to the synthesized 32,834 at depth 4) | 32,705 cells synthesized | tile `base_eco` sign-off |
+| tile size | about 27,000 cells (restated to the synthesized 32,834 at depth 4) | 32,705 cells synthesized | tile `base_eco` sign-off; release build |
 | tile outline | at most 10,240 um2 | 143.10 x 71.55 um (10,239 um2), 51.66% at start, 58.66% routed | `make check-targets-tile` on `base_eco` |
 | die | at most 162,500 um2 | 620.84 x 261.63 um (162,430 um2) | top sign-off (goals) |
 | insertion | 350 ps in a tile, 595 ps from the top root | tile 316.0 ps; top: tiles' registers up to 570.4 ps, top registers up to 505.1 ps | `make check-targets-tile` on `base_eco`, `make check-targets-top` on `base_eco_vt` |
