@@ -420,3 +420,13 @@ that decided something are beside this table.
      - routes kept; sign-off DRC clean
      - 4,547 (sign-off)
      - 17-flat-lists
+   * - release 1.0 build (both levels from an empty build folder)
+     - fff29de
+     - make signoff with the release bars: SIGNOFF PASS at both levels, flat timing and every own check met
+     - +54.9 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - sign-off DRC clean
+     - 4,547 (sign-off)
+     - 18-release
