@@ -64,9 +64,10 @@ own checks                               every check passes: latest tile registe
 =======================================  ==========================================================
 
 Every figure equals that of the runs that first signed the block off, so
-the build repeats exactly at 8 threads. ``make handoff``, ``make reports``
-and ``make ir-reports`` followed in the same clone; their outcome stands in
-the run record.
+the build repeats exactly at 8 threads. ``make handoff`` followed in the same
+clone and read every view of both levels back (``HANDOFF READBACK PASS``,
+14 and 15 checks); ``make reports`` and ``make ir-reports`` followed it, and
+the run record says how far they had come.
 
 Open items
 ~~~~~~~~~~

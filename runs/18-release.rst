@@ -113,4 +113,12 @@ levels. ``make signoff`` ended at 13:39 (6 h 27 min from 07:12) with
 ``signoff: every part passed``. Every figure equals the block of record's.
 
 ``make handoff``, ``make reports`` and ``make ir-reports`` were started at
-14:25 in the same clone.
+14:25 in the same clone. ``make handoff`` ended at about 14:50 with every
+view of both levels written and read back::
+
+   HANDOFF READBACK PASS: xbar_tile, 14 checks
+   HANDOFF READBACK PASS: xbar_top, 15 checks
+
+``make reports`` was still running at 14:52 (its ``scan_en`` session at SS
+gave ``SCAN_EN SS latest 2709.7 ps``, as on the block of record), and
+``make ir-reports`` waits for it; their end is not recorded here.

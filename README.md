@@ -32,11 +32,11 @@ build. `signoff/pending` is empty.
 - **Closed:** every target below, at both levels and in both modes. CI
   (`make ci`) passed in a clean clone on `fff29de` (`ci: 6 passed, 0
   failed`).
-- **Open:** `make handoff`, `make reports` and `make ir-reports` of the
-  release build were started after its sign-off and had not ended when
-  this was written; the same targets passed on the same databases in the
-  build of record (`HANDOFF READBACK PASS` at both levels, every report
-  written). Known weaknesses, in the integration notes (Open items): the
+- **Hand-off:** `make handoff` in the release build wrote every view of
+  both levels and read them back (`HANDOFF READBACK PASS` at both levels).
+- **Open:** `make reports` and `make ir-reports` of the release build had
+  not ended when this was written; on the same databases in the build of
+  record every report was written. Known weaknesses, in the integration notes (Open items): the
   Liberty views are about 12 ps late for hold on the block's outputs,
   linked tiles' skew has 3.0 ps to spare, and `scan_en` is untimed
   (2.71 ns to its last load at SS).
