@@ -3,6 +3,13 @@
 // it, in round robin from the input after the one it served last, and that
 // input then owns the link until the last word of its cell. Every word takes
 // a credit, and the pulses from the credit port registers give them back.
+//
+// The egress switches tell sources apart by link and ingress tile only, so a
+// link carries one input's stream at a time: the input whose cell takes a
+// free link holds it until its release cell has passed, and other inputs
+// that name the same middle switch wait. A release from an input that does
+// not hold the link is taken from its builder and not sent, because no
+// output follows that input through the link.
 module ingress_switch
   import xbar_pkg::*;
 (
@@ -41,6 +48,11 @@ module ingress_switch
   logic [7:0]                       link_clk;
   logic [7:0]                       link_valid;
 
+  logic [7:0]                       held;
+  logic [7:0][INPUT_WIDTH-1:0]      holder;
+  logic [7:0][PORTS_PER_TILE-1:0]   allowed;
+  logic [7:0][PORTS_PER_TILE-1:0]   skip;
+
   // middle switch of each link
   // Headers are compared with these static ids to keep the mapping from
   // tile_id off the path from the builders to cell_ready.
@@ -67,11 +79,22 @@ module ingress_switch
     end
   end
 
-  // round robin per link
+  // inputs that may use each link, from the registered holder
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       for (int i = 0; i < PORTS_PER_TILE; i++) begin
-        request[l][i] = header_waiting[i] && (cell_middle[i] == link_middle[l]);
+        allowed[l][i] = !held[l] || (holder[l] == INPUT_WIDTH'(i));
+      end
+    end
+  end
+
+  // round robin per link; releases of inputs that do not hold it are skipped
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      for (int i = 0; i < PORTS_PER_TILE; i++) begin
+        request[l][i] = header_waiting[i] && (cell_middle[i] == link_middle[l]) && allowed[l][i];
+        skip[l][i]    = header_waiting[i] && (cell_middle[i] == link_middle[l]) && !allowed[l][i]
+                     && cell_word[i][WORD_LAST];
       end
     end
   end
@@ -109,6 +132,11 @@ module ingress_switch
       if (move[l]) begin
         cell_ready[select[l]] = 1'b1;
       end
+      for (int i = 0; i < PORTS_PER_TILE; i++) begin
+        if (skip[l][i]) begin
+          cell_ready[i] = 1'b1;
+        end
+      end
     end
   end
 
@@ -119,10 +147,18 @@ module ingress_switch
       owned      <= '0;
       owner      <= '0;
       pointer    <= '0;
+      held       <= '0;
+      holder     <= '0;
       credit     <= {8{CREDIT_WIDTH'(MIDDLE_BUFFER_DEPTH)}};
     end else begin
       link_valid <= move;
       for (int l = 0; l < 8; l++) begin
+        // A header takes or keeps the link for its input, and a release
+        // (a header that is also the last word) gives it up.
+        if (move[l] && !owned[l]) begin
+          held[l]   <= !moving_word[l][WORD_LAST];
+          holder[l] <= select[l];
+        end
         if (move[l]) begin
           owned[l] <= !moving_word[l][WORD_LAST];
           owner[l] <= select[l];
@@ -180,6 +216,9 @@ module ingress_switch
   for (genvar l = 0; l < 8; l++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n || !checking || scan_en)
                      !(link_credit[l] && (credit[l] == CREDIT_WIDTH'(MIDDLE_BUFFER_DEPTH))));
+    // a held link takes cells from its holder alone
+    assert property (@(posedge clk) disable iff (!rst_n || !checking || scan_en)
+                     (move[l] && held[l]) |-> (select[l] == holder[l]));
   end
 
 endmodule
