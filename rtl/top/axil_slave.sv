@@ -7,6 +7,7 @@
 // ends in SLVERR.
 module axil_slave (
   input  logic        axi_clk,
+  input  logic        aresetn,
   input  logic        axi_rst_n,
   input  logic        core_rst_n,
 
@@ -108,13 +109,15 @@ module axil_slave (
   logic        read_local;
   logic        core_done;
 
-  // The synchronised aclk reset also gates the handshakes directly, so that
-  // nothing moves at the edge where the reset first reaches the registers.
-  assign axil_awready = axi_rst_n && port_enable && !aw_full;
-  assign axil_wready = axi_rst_n && port_enable && !w_full;
-  assign axil_arready = axi_rst_n && port_enable && !ar_full;
-  assign axil_bvalid = axi_rst_n && b_full;
-  assign axil_rvalid = axi_rst_n && r_full;
+  // The aresetn pin closes every handshake at once, because the synchronised
+  // reset reaches the registers only three aclk edges after the pin falls.
+  // The synchronised reset stays in the gate, because the pin can rise again
+  // before the registers have been cleared.
+  assign axil_awready = aresetn && axi_rst_n && port_enable && !aw_full;
+  assign axil_wready = aresetn && axi_rst_n && port_enable && !w_full;
+  assign axil_arready = aresetn && axi_rst_n && port_enable && !ar_full;
+  assign axil_bvalid = aresetn && axi_rst_n && b_full;
+  assign axil_rvalid = aresetn && axi_rst_n && r_full;
 
   assign aw_capture = axil_awvalid && axil_awready;
   assign w_capture = axil_wvalid && axil_wready;
@@ -214,13 +217,13 @@ module axil_slave (
 
       if ((start_write && write_local) || (core_done && !waiting_read)) begin
         b_full <= 1'b1;
-      end else if (axil_bready) begin
+      end else if (axil_bvalid && axil_bready) begin
         b_full <= 1'b0;
       end
 
       if ((start_read && read_local) || (core_done && waiting_read)) begin
         r_full <= 1'b1;
-      end else if (axil_rready) begin
+      end else if (axil_rvalid && axil_rready) begin
         r_full <= 1'b0;
       end
 

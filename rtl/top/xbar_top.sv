@@ -57,6 +57,12 @@ module xbar_top
   logic                                core_rst_n;
   logic                                axi_rst_n;
 
+  logic                                video_enable;
+  logic [31:0]                         tile_vin_tvalid;
+  logic [31:0]                         tile_vin_tready;
+  logic [31:0]                         tile_vout_tvalid;
+  logic [31:0]                         tile_vout_tready;
+
   logic                                request_valid;
   logic                                request_write;
   logic                                request_take;
@@ -113,6 +119,7 @@ module xbar_top
   // configuration
   axil_slave u_axil_slave (
     .axi_clk      (axi_clk),
+    .aresetn      (aresetn),
     .axi_rst_n    (axi_rst_n),
     .core_rst_n   (core_rst_n),
     .axil_awvalid (axil_awvalid),
@@ -166,6 +173,21 @@ module xbar_top
     .cfg_force    (cfg_force)
   );
 
+  // video port gates
+  // rst_n closes the video ports at once, because the core reset reaches the
+  // tile registers only four clk edges after the pin falls. core_rst_n keeps
+  // them closed until the tiles have been cleared, because a pulse of three or
+  // four cycles ends before that.
+  assign video_enable = rst_n & core_rst_n;
+
+  assign vin_tready = tile_vin_tready & {32{video_enable}};
+  assign vout_tvalid = tile_vout_tvalid & {32{video_enable}};
+
+  // vin_tvalid and vout_tready reach the tiles through the same gate, so a
+  // tile takes or sends a word only when the port shows the transfer.
+  assign tile_vin_tvalid = vin_tvalid & {32{video_enable}};
+  assign tile_vout_tready = vout_tready & {32{video_enable}};
+
   // Tiles. Clocks follow the scan phase groups (0 and 5, 2 and 7, 4 and 1,
   // 6 and 3), and every scan chain passes the tiles in that order.
   xbar_tile u_tile0 (
@@ -182,13 +204,13 @@ module xbar_top
     .vin_tdata         (vin_tdata[127:0]),
     .vin_tuser         (vin_tuser[3:0]),
     .vin_tlast         (vin_tlast[3:0]),
-    .vin_tvalid        (vin_tvalid[3:0]),
-    .vin_tready        (vin_tready[3:0]),
+    .vin_tvalid        (tile_vin_tvalid[3:0]),
+    .vin_tready        (tile_vin_tready[3:0]),
     .vout_tdata        (vout_tdata[127:0]),
     .vout_tuser        (vout_tuser[3:0]),
     .vout_tlast        (vout_tlast[3:0]),
-    .vout_tvalid       (vout_tvalid[3:0]),
-    .vout_tready       (vout_tready[3:0]),
+    .vout_tvalid       (tile_vout_tvalid[3:0]),
+    .vout_tready       (tile_vout_tready[3:0]),
     .ingress_out_data  (ingress_out_data[0]),
     .ingress_out_credit(ingress_out_credit[0]),
     .middle_in_data    (middle_in_data[0]),
@@ -216,13 +238,13 @@ module xbar_top
     .vin_tdata         (vin_tdata[255:128]),
     .vin_tuser         (vin_tuser[7:4]),
     .vin_tlast         (vin_tlast[7:4]),
-    .vin_tvalid        (vin_tvalid[7:4]),
-    .vin_tready        (vin_tready[7:4]),
+    .vin_tvalid        (tile_vin_tvalid[7:4]),
+    .vin_tready        (tile_vin_tready[7:4]),
     .vout_tdata        (vout_tdata[255:128]),
     .vout_tuser        (vout_tuser[7:4]),
     .vout_tlast        (vout_tlast[7:4]),
-    .vout_tvalid       (vout_tvalid[7:4]),
-    .vout_tready       (vout_tready[7:4]),
+    .vout_tvalid       (tile_vout_tvalid[7:4]),
+    .vout_tready       (tile_vout_tready[7:4]),
     .ingress_out_data  (ingress_out_data[1]),
     .ingress_out_credit(ingress_out_credit[1]),
     .middle_in_data    (middle_in_data[1]),
@@ -250,13 +272,13 @@ module xbar_top
     .vin_tdata         (vin_tdata[383:256]),
     .vin_tuser         (vin_tuser[11:8]),
     .vin_tlast         (vin_tlast[11:8]),
-    .vin_tvalid        (vin_tvalid[11:8]),
-    .vin_tready        (vin_tready[11:8]),
+    .vin_tvalid        (tile_vin_tvalid[11:8]),
+    .vin_tready        (tile_vin_tready[11:8]),
     .vout_tdata        (vout_tdata[383:256]),
     .vout_tuser        (vout_tuser[11:8]),
     .vout_tlast        (vout_tlast[11:8]),
-    .vout_tvalid       (vout_tvalid[11:8]),
-    .vout_tready       (vout_tready[11:8]),
+    .vout_tvalid       (tile_vout_tvalid[11:8]),
+    .vout_tready       (tile_vout_tready[11:8]),
     .ingress_out_data  (ingress_out_data[2]),
     .ingress_out_credit(ingress_out_credit[2]),
     .middle_in_data    (middle_in_data[2]),
@@ -284,13 +306,13 @@ module xbar_top
     .vin_tdata         (vin_tdata[511:384]),
     .vin_tuser         (vin_tuser[15:12]),
     .vin_tlast         (vin_tlast[15:12]),
-    .vin_tvalid        (vin_tvalid[15:12]),
-    .vin_tready        (vin_tready[15:12]),
+    .vin_tvalid        (tile_vin_tvalid[15:12]),
+    .vin_tready        (tile_vin_tready[15:12]),
     .vout_tdata        (vout_tdata[511:384]),
     .vout_tuser        (vout_tuser[15:12]),
     .vout_tlast        (vout_tlast[15:12]),
-    .vout_tvalid       (vout_tvalid[15:12]),
-    .vout_tready       (vout_tready[15:12]),
+    .vout_tvalid       (tile_vout_tvalid[15:12]),
+    .vout_tready       (tile_vout_tready[15:12]),
     .ingress_out_data  (ingress_out_data[3]),
     .ingress_out_credit(ingress_out_credit[3]),
     .middle_in_data    (middle_in_data[3]),
@@ -318,13 +340,13 @@ module xbar_top
     .vin_tdata         (vin_tdata[639:512]),
     .vin_tuser         (vin_tuser[19:16]),
     .vin_tlast         (vin_tlast[19:16]),
-    .vin_tvalid        (vin_tvalid[19:16]),
-    .vin_tready        (vin_tready[19:16]),
+    .vin_tvalid        (tile_vin_tvalid[19:16]),
+    .vin_tready        (tile_vin_tready[19:16]),
     .vout_tdata        (vout_tdata[639:512]),
     .vout_tuser        (vout_tuser[19:16]),
     .vout_tlast        (vout_tlast[19:16]),
-    .vout_tvalid       (vout_tvalid[19:16]),
-    .vout_tready       (vout_tready[19:16]),
+    .vout_tvalid       (tile_vout_tvalid[19:16]),
+    .vout_tready       (tile_vout_tready[19:16]),
     .ingress_out_data  (ingress_out_data[4]),
     .ingress_out_credit(ingress_out_credit[4]),
     .middle_in_data    (middle_in_data[4]),
@@ -352,13 +374,13 @@ module xbar_top
     .vin_tdata         (vin_tdata[767:640]),
     .vin_tuser         (vin_tuser[23:20]),
     .vin_tlast         (vin_tlast[23:20]),
-    .vin_tvalid        (vin_tvalid[23:20]),
-    .vin_tready        (vin_tready[23:20]),
+    .vin_tvalid        (tile_vin_tvalid[23:20]),
+    .vin_tready        (tile_vin_tready[23:20]),
     .vout_tdata        (vout_tdata[767:640]),
     .vout_tuser        (vout_tuser[23:20]),
     .vout_tlast        (vout_tlast[23:20]),
-    .vout_tvalid       (vout_tvalid[23:20]),
-    .vout_tready       (vout_tready[23:20]),
+    .vout_tvalid       (tile_vout_tvalid[23:20]),
+    .vout_tready       (tile_vout_tready[23:20]),
     .ingress_out_data  (ingress_out_data[5]),
     .ingress_out_credit(ingress_out_credit[5]),
     .middle_in_data    (middle_in_data[5]),
@@ -386,13 +408,13 @@ module xbar_top
     .vin_tdata         (vin_tdata[895:768]),
     .vin_tuser         (vin_tuser[27:24]),
     .vin_tlast         (vin_tlast[27:24]),
-    .vin_tvalid        (vin_tvalid[27:24]),
-    .vin_tready        (vin_tready[27:24]),
+    .vin_tvalid        (tile_vin_tvalid[27:24]),
+    .vin_tready        (tile_vin_tready[27:24]),
     .vout_tdata        (vout_tdata[895:768]),
     .vout_tuser        (vout_tuser[27:24]),
     .vout_tlast        (vout_tlast[27:24]),
-    .vout_tvalid       (vout_tvalid[27:24]),
-    .vout_tready       (vout_tready[27:24]),
+    .vout_tvalid       (tile_vout_tvalid[27:24]),
+    .vout_tready       (tile_vout_tready[27:24]),
     .ingress_out_data  (ingress_out_data[6]),
     .ingress_out_credit(ingress_out_credit[6]),
     .middle_in_data    (middle_in_data[6]),
@@ -420,13 +442,13 @@ module xbar_top
     .vin_tdata         (vin_tdata[1023:896]),
     .vin_tuser         (vin_tuser[31:28]),
     .vin_tlast         (vin_tlast[31:28]),
-    .vin_tvalid        (vin_tvalid[31:28]),
-    .vin_tready        (vin_tready[31:28]),
+    .vin_tvalid        (tile_vin_tvalid[31:28]),
+    .vin_tready        (tile_vin_tready[31:28]),
     .vout_tdata        (vout_tdata[1023:896]),
     .vout_tuser        (vout_tuser[31:28]),
     .vout_tlast        (vout_tlast[31:28]),
-    .vout_tvalid       (vout_tvalid[31:28]),
-    .vout_tready       (vout_tready[31:28]),
+    .vout_tvalid       (tile_vout_tvalid[31:28]),
+    .vout_tready       (tile_vout_tready[31:28]),
     .ingress_out_data  (ingress_out_data[7]),
     .ingress_out_credit(ingress_out_credit[7]),
     .middle_in_data    (middle_in_data[7]),
