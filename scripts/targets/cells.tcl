@@ -57,15 +57,22 @@ figure utilization_final_pct [utilization $block] % \
 
 # Hold buffers
 #
-# The resizer names every buffer that it inserts for hold holdN, and the
-# flow's endpoint fix (flow/common/hold_fix.tcl) names its cells hold_fixN;
-# both names stay when a cell is resized later. Each one must still be a
-# buffer or delay cell (one input, one output), or the name tells nothing.
+# Every stage names the cells that it inserts for hold by one rule: the
+# resizer's holdN, the flow's endpoint fix (flow/common/hold_fix.tcl)
+# hold_fixN and the top's listed pins (flow/top/eco_hold_pins.tcl)
+# hold_listedN. The names stay when a cell is resized later. Each must still
+# be a buffer or delay cell (one input, one output), or the name tells
+# nothing. Any other leaf name in the style of an inserted hold cell (hold_,
+# a word and a number) fails the check, so that a new stage's cells can't go
+# uncounted.
+set hold_rule {^hold(_fix|_listed)?_?\d*$}
+set hold_style {^hold_[A-Za-z_]*\d*$}
 set total_area 0.0
 set cells 0
 set hold_area 0.0
 set hold_count 0
 set hold_masters [dict create]
+set hold_kinds [dict create]
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -77,7 +84,11 @@ foreach inst [$block getInsts] {
   if { [string match *_SL [$master getName]] } {
     incr slvt
   }
-  if { [regexp {(^|/)hold(_fix)?\d+$} [$inst getName]] } {
+  set leaf [lindex [split [$inst getName] "/."] end]
+  if { ![regexp $hold_rule $leaf] && [regexp $hold_style $leaf] } {
+    cannot_judge "hold_cell_uncounted: [$inst getName] is named like an inserted hold cell, but no counting rule takes it"
+  }
+  if { [regexp $hold_rule $leaf] } {
     set inputs 0
     set outputs 0
     foreach mterm [$master getMTerms] {
@@ -96,6 +107,8 @@ foreach inst [$block getInsts] {
     set hold_area [expr { $hold_area + [area $master $dbu] }]
     incr hold_count
     dict incr hold_masters [$master getName]
+    regexp {^hold(_fix|_listed)?} $leaf kind
+    dict incr hold_kinds $kind
   }
 }
 if { $cells == 0 } {
@@ -104,6 +117,7 @@ if { $cells == 0 } {
 
 puts "$cells standard cells, [format %.1f $total_area] um2"
 puts "$hold_count hold buffers, [format %.1f $hold_area] um2: [lsort -stride 2 -index 1 -integer -decreasing $hold_masters]"
+puts "hold buffers by name: [lsort -stride 2 -index 0 $hold_kinds]"
 judge hold_buffer_area_pct [expr { 100 * $hold_area / $total_area }] < $hold_limit %
 puts "$slvt SLVT cells"
 judge slvt_cells_pct [expr { 100.0 * $slvt / $cells }] <= $slvt_limit %

@@ -148,7 +148,8 @@ check-targets-top: $(filter %.saif %.saif.gz %.vcd %.vcd.gz,$(TARGETS_TOP_FUNC_A
 #
 # The tile's clock gets one slow clock buffer, the top reads a tile whose
 # insertion and link registers are 300 ps later on one side, the cell limits
-# drop to just below the figures of the last check, an activity file is
+# drop to just below the figures of the last check, a hold cell of each
+# level is renamed so that no counting rule takes it, an activity file is
 # missing, the func activity is read under the top's scope, and the IR
 # limits drop to 0.01%. Each part reads the results of its level's check.
 TARGETS_SELFTEST_OUT := $(TARGETS_OUT)/selftest
@@ -166,6 +167,10 @@ check-targets-selftest-tile: $(filter %.saif %.saif.gz %.vcd %.vcd.gz,$(TARGETS_
 	  LEVEL=xbar_tile ODB=$(TARGETS_TILE_ODB) HOLD_LIMIT_PCT=$$hold,hold_buffer_area_pct) \
 	$(call targets_expect_failure,cells.tcl,$(TARGETS_SELFTEST_OUT)/xbar_tile/cells_slvt.log, \
 	  LEVEL=xbar_tile ODB=$(TARGETS_TILE_ODB) SLVT_LIMIT_PCT=$$slvt,slvt_cells_pct) \
+	$(call targets_run,rename_hold_cell.tcl,$(TARGETS_SELFTEST_OUT)/xbar_tile/rename_hold_cell.log, \
+	  ODB=$(TARGETS_TILE_ODB) OUT=$(TARGETS_SELFTEST_OUT)/xbar_tile/renamed_hold.odb) \
+	$(call targets_expect_failure,cells.tcl,$(TARGETS_SELFTEST_OUT)/xbar_tile/cells_renamed.log, \
+	  LEVEL=xbar_tile ODB=$(TARGETS_SELFTEST_OUT)/xbar_tile/renamed_hold.odb,hold_cell_uncounted) \
 	$(call targets_expect_failure,power.tcl,$(TARGETS_SELFTEST_OUT)/xbar_tile/power.log, \
 	  $(TARGETS_TILE_POWER_SETTINGS) LOAD=func SDC=$(TARGETS_TILE_FUNC_SDC) \
 	  ACTIVITY=$(TARGETS_SELFTEST_OUT)/missing.vcd OUTPUT=$(TARGETS_SELFTEST_OUT)/xbar_tile/func.power,setup) \
@@ -186,9 +191,16 @@ check-targets-selftest-top:
 	$(call targets_expect_failure,clock_top.tcl,$(TARGETS_SELFTEST_OUT)/xbar_top/clock.log, \
 	  $(TARGETS_TOP_CLOCK_SETTINGS) TILE_LATENCY=$(TARGETS_SELFTEST_OUT)/xbar_top/late_link_latency.txt, \
 	  skew_linked_tiles_ps) \
+	hold=$$(awk '$$2 == "hold_buffer_area_pct" { print $$3 - 0.01 }' $(TARGETS_TOP_OUT)/cells.log); \
 	slvt=$$(awk '$$2 == "slvt_cells_pct" { print $$3 - 0.01 }' $(TARGETS_TOP_OUT)/cells.log); \
+	$(call targets_expect_failure,cells.tcl,$(TARGETS_SELFTEST_OUT)/xbar_top/cells_hold.log, \
+	  LEVEL=xbar_top ODB=$(TARGETS_TOP_ODB) HOLD_LIMIT_PCT=$$hold,hold_buffer_area_pct) \
 	$(call targets_expect_failure,cells.tcl,$(TARGETS_SELFTEST_OUT)/xbar_top/cells_slvt.log, \
 	  LEVEL=xbar_top ODB=$(TARGETS_TOP_ODB) SLVT_LIMIT_PCT=$$slvt,slvt_cells_pct) \
+	$(call targets_run,rename_hold_cell.tcl,$(TARGETS_SELFTEST_OUT)/xbar_top/rename_hold_cell.log, \
+	  ODB=$(TARGETS_TOP_ODB) OUT=$(TARGETS_SELFTEST_OUT)/xbar_top/renamed_hold.odb) \
+	$(call targets_expect_failure,cells.tcl,$(TARGETS_SELFTEST_OUT)/xbar_top/cells_renamed.log, \
+	  LEVEL=xbar_top ODB=$(TARGETS_SELFTEST_OUT)/xbar_top/renamed_hold.odb,hold_cell_uncounted) \
 	$(call targets_expect_failure,ir.tcl,$(TARGETS_SELFTEST_OUT)/xbar_top/ir.log, \
 	  $(TARGETS_TOP_IR_SETTINGS) IR_LIMIT_PCT=0.01 OUT_DIR=$(TARGETS_SELFTEST_OUT)/xbar_top/ir,VDD_drop_pct) \
 	if [ $$failed -ne 0 ]; then echo "check-targets-selftest-top: FAIL ($$failed)"; exit 1; fi; \
