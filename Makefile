@@ -59,12 +59,13 @@ ci-top-early: ci-tile-flow
 # Both levels are built to GDS, the tile's views written, and each level is
 # signed off whole: the tile first, since the top's levels check reads the
 # tile's run. The project's own checks follow: flat timing in both modes at
-# both corners, the scan and four-state simulations and the target scripts.
+# both corners, with scan_en's edge out of shift against clk (capture), the
+# scan and four-state simulations and the target scripts.
 # Every part runs, and the target fails at the end if any part failed.
 FLAT_TOP := build/signoff/xbar_top
 FLAT_TILE := build/signoff/xbar_tile
 FLAT_OUT := build/flat
-FLAT_CASES := func-SS func-FF shift-SS shift-FF
+FLAT_CASES := func-SS func-FF shift-SS shift-FF capture-SS capture-FF
 
 .PHONY: signoff signoff-tile signoff-top flat-timing own-checks
 

@@ -14,9 +14,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Mode
-# Shift mode holds scan_en high, so every flop loads its scan input and every
-# clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high in shift, but it is a timed input here and no case
+# analysis holds it.
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -36,6 +35,21 @@ set_input_delay {*}$scan -max 3000 [get_ports scan_in]
 set_input_delay {*}$scan -min 0 [get_ports scan_in]
 set_output_delay {*}$scan -max 2000 [get_ports scan_out]
 set_output_delay {*}$scan -min 0 [get_ports scan_out]
+
+# scan_en
+# scan_en changes only while every clock is stopped, at least one shift
+# period after the last edge and one before the next (interface
+# specification, Scan). The top's repeater chain runs along the die, so with
+# its 2.0 ns outside the die scan_en reaches the farthest tile's pin up to
+# 4.3 ns after the tile's clock edge in either mode, and the tile keeps what
+# is left of the shift period. The top's flat timing reads the real arrivals. Setup is checked against
+# the next edge, and hold against the edge one period before the change,
+# since no edge of the same period follows it. The scan benches assert the
+# protocol.
+set scan_en_share 4300
+set_input_delay {*}$scan -max $scan_en_share [get_ports scan_en]
+set_input_delay {*}$scan -min 0 [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
 
 # Functional pins
 # These keep their func budgets against clk_scan. The flops behind them load

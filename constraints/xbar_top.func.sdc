@@ -64,8 +64,12 @@ set_multicycle_path -hold 2 -from [get_cells u_config_bridge.read_tile*] -to [ge
 
 # Resets
 # rst_n and aresetn are asynchronous, and each enters a three-stage
-# synchroniser on its own clock. One period of that clock bounds the route to
-# the first stage, and hold is cut because the synchroniser takes any arrival.
+# synchroniser on its own clock. Each also closes its ports at once through
+# gates: rst_n the video ports and the tiles' vin_tvalid and vout_tready pins,
+# aresetn the AXI4-Lite handshakes. One period of the pin's clock bounds the
+# route to the first stage and, less the port's output budget, the path
+# through the gates. Hold is cut because the synchroniser takes any arrival
+# and a port that closes early refuses nothing that it would have taken.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

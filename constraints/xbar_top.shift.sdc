@@ -13,11 +13,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Mode
-# Shift mode holds scan_en high. Every clock mux of the scan stagger then passes
-# its phase of scan_clk alone, so no generated clock is needed: the phases are
-# the propagated delays of the stagger's inverter lines, a quarter period apart
-# at SS. clk and aclk reach no register.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high in shift, but it is a timed input here and no case analysis
+# holds it. clk and aclk are not clocks in this mode, so every clock mux of
+# the scan stagger passes its phase of scan_clk alone and no generated clock
+# is needed: the phases are the propagated delays of the stagger's inverter
+# lines, a quarter period apart at SS. clk and aclk reach no register.
+
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -33,6 +34,25 @@ set_input_delay {*}$scan -max 2000 [get_ports scan_in]
 set_input_delay {*}$scan -min 0 [get_ports scan_in]
 set_output_delay {*}$scan -max 2000 [get_ports scan_out]
 set_output_delay {*}$scan -min 0 [get_ports scan_out]
+
+# Clock muxes
+# With scan_en timed and not held, the timer would pass clk and aclk through
+# the muxes as data. In shift every mux selects its phase of scan_clk, so the
+# two pins reach no register whatever they carry, and they are held at 0.
+set_case_analysis 0 [get_ports {clk aclk}]
+
+# scan_en
+# The test protocol changes scan_en only while every clock is stopped, at
+# least one shift period after the last clock edge and one before the next
+# (interface specification, Scan). With 2.0 ns outside, setup is checked
+# against the next edge of each phase, which is the first scan_clk edge on
+# entering shift. Hold is checked against the edge one period before the
+# change, since no edge of the same period follows it: a phase-3 register
+# would otherwise read the change against its own late edge of that period,
+# which the protocol never gives. The scan benches assert the protocol.
+set_input_delay {*}$scan -max 2000 [get_ports scan_en]
+set_input_delay {*}$scan -min 0 [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
 
 # Resets
 # rst_n and aresetn are asynchronous, and each enters a three-stage

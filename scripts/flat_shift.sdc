@@ -15,7 +15,7 @@ foreach tile {u_tile2 u_tile7 u_tile4 u_tile1 u_tile6 u_tile3} {
 }
 set_false_path -through [get_pins $late_inputs]
 
-# Scan port budgets from the top's own registers
+# Scan port budgets from the top's own registers, scan_en's too
 # In the top's sign-off the tiles are timing views, so the scan ports count
 # from the mean arrival of the top's own registers, all but eight of them on
 # phase 0. Here the tiles' registers count too, on all four phases, which put
@@ -47,3 +47,5 @@ set_input_delay -clock clk_scan -reference_pin $reference -max 2000 [get_ports s
 set_input_delay -clock clk_scan -reference_pin $reference -min 0 [get_ports scan_in]
 set_output_delay -clock clk_scan -reference_pin $reference -max 2000 [get_ports scan_out]
 set_output_delay -clock clk_scan -reference_pin $reference -min 0 [get_ports scan_out]
+set_input_delay -clock clk_scan -reference_pin $reference -max 2000 [get_ports scan_en]
+set_input_delay -clock clk_scan -reference_pin $reference -min 0 [get_ports scan_en]

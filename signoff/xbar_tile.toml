@@ -82,6 +82,13 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# scan_en's 2.0 ns outside the die and the top's route to the tile pin, from
+# the tile clock's edge in either mode (constraints/xbar_tile.shift.sdc)
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"

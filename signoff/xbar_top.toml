@@ -50,6 +50,28 @@ from = ["scan_in"]
 to = ["u_tile0.scan_in"]
 reason = "scan_in moves only in shift; in func scan_en is held low, so every scan flop inside the tile takes its functional input and the chain's first flop ignores the pin"
 
+# Shift holds scan_en high, so every scan flop loads its scan input, and the
+# shift constraints time scan_en instead of holding it by case analysis
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "aresetn", "vin_tdata", "vin_tuser", "vin_tlast", "vin_tvalid", "vout_tready",
+  "axil_awvalid", "axil_awaddr", "axil_wvalid", "axil_wdata", "axil_wstrb", "axil_bready", "axil_arvalid",
+  "axil_araddr", "axil_rready"]
+reason = "in shift scan_en is high, so every scan flop loads its scan input and none captures a functional input or a reset (interface specification, Scan)"
+
+[[crossing]]
+scheme = "other"
+from = ["aresetn"]
+to = ["u_axil_slave.*"]
+reason = "the pin closes the AXI4-Lite handshakes at once (interface specification, Resets), so a slave register behind a handshake may take either value as the pin falls; the synchronised reset clears it three aclk edges later, and the handshakes stay closed until then"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile*.vin_tvalid", "u_tile*.vout_tready"]
+reason = "the pin closes the video ports at once, and the tiles see vin_tvalid and vout_tready through the same gate (interface specification, Resets); a tile register behind them may take either value as the pin falls, and the core reset clears it before the gate opens again"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]

@@ -145,6 +145,32 @@ module xbar_top_scan;
     end
   endtask
 
+  // Test protocol
+  // scan_en may change only while every clock is stopped, at least one shift
+  // period after the last clock edge and one before the next. The timing of
+  // scan_en (its hold against the edge a period before the change) rests on
+  // this, so the bench checks that it keeps it. Time 0 is the start value.
+  realtime last_clock_edge = -1.0e6;
+  realtime last_mode_change = -1.0e6;
+
+  always @(clk or aclk or scan_clk) begin
+    if ($realtime > 0.0) begin
+      if ($realtime - last_mode_change < SCAN_PERIOD) begin
+        fail($sformatf("clock edge %0.3f ns after scan_en changed", $realtime - last_mode_change));
+      end
+      last_clock_edge = $realtime;
+    end
+  end
+
+  always @(scan_en) begin
+    if ($realtime > 0.0) begin
+      if ($realtime - last_clock_edge < SCAN_PERIOD) begin
+        fail($sformatf("scan_en changed %0.3f ns after a clock edge", $realtime - last_clock_edge));
+      end
+      last_mode_change = $realtime;
+    end
+  end
+
   // Every functional input random
   task automatic drive_random();
     logic [31:0] bits;
