@@ -171,8 +171,14 @@ edges on every second ``clk`` edge. The block times ``clk_core`` and
 ``clk_axi`` as synchronous clocks with 30 ps of setup and 10 ps of hold
 uncertainty, and balances the two trees to about the same insertion. The
 chip must deliver both clocks to the pins with their rising edges aligned,
-because any offset between the pins adds to the paths between the two
-domains in the configuration bridge.
+because an offset between the pins adds to the paths between the two domains
+(the bridge's request hand-off and the scan joins from the AXI registers).
+The constraints set no uncertainty between the two clocks, so these paths
+are signed off with each clock's own uncertainty and nothing more. An offset
+takes from the hold uncertainty of the paths in one direction and from the
+setup uncertainty of the other, so the signed-off timing covers at most
+10 ps with ``aclk`` early or late, and less where the clocks' jitter uses
+part of that margin.
 
 Insertion in ps on ``base_eco_vt``, in mode func, as late arrivals with
 the 5% derate (``make reports``; arrivals inside the tile from the tile's
@@ -262,7 +268,18 @@ for ``rst_n`` and 6 ns for ``aresetn``). The ``aclk`` domain leaves reset
 three ``aclk`` cycles after ``aresetn`` rises, and the core four ``clk``
 cycles after ``rst_n`` rises, since each tile registers its reset at its pin.
 
-Either reset can be applied alone, in mid-traffic.
+Either reset can be applied alone, in mid-traffic. The ports close as
+below, and each opens again when the logic behind it has left reset.
+
+===========  ===================================================  =====================================
+pin falls    ports that close                                     when
+===========  ===================================================  =====================================
+``rst_n``    ``vin_tready``, ``vout_tvalid``                      at once, with the pin
+``rst_n``    ``axil_awready``, ``axil_wready``, ``axil_arready``  at the first ``aclk`` edge at which
+                                                                  the core is in reset
+``aresetn``  ``axil_awready``, ``axil_wready``, ``axil_arready``  at once, with the pin
+             ``axil_bvalid``, ``axil_rvalid``
+===========  ===================================================  =====================================
 
 - ``rst_n`` alone clears the route entries, stall limits, drop counts, take
   state and all traffic, and holds ``vin_tready`` and ``vout_tvalid`` low.
@@ -315,8 +332,10 @@ inside the latest tile (tile 6)      2,710   1,999   1,605
 
 The enable's repeater chain at the top runs along the die from column 0
 to column 3, so the tiles' last loads lie between 0.56 ns (column 0) and
-2.71 ns (column 3) at SS. The scan simulation waits 10 ns on each side of
-the change, and a tester should allow at least as much.
+2.71 ns (column 3) at SS. The interface specification (Scan) gives how
+long every clock stays stopped around the change, and the 3.0 ns of it that
+the driver leaves to the block cover these arrivals. The scan simulation
+waits 10 ns on each side of the change.
 
 The stagger delays ``scan_clk`` by a quarter period for each phase through
 lines of inverting kit cells, so at most two tiles shift on any edge. The
@@ -378,8 +397,7 @@ The AXI4-Lite slave has 32-bit address and data and no ``AWPROT`` or
 ``ARPROT``. It decodes a 4 KiB space, and an address with any of bits 31:12
 set is answered SLVERR, so the chip's interconnect must pass the offset in
 the block's window rather than the system address. Writes must use all four
-byte strobes. The slave serves one access at a time. A write takes 4 ``clk``
-cycles from its handshake to BVALID, and a read 8 to RVALID.
+byte strobes. The slave serves one access at a time.
 
 ================  ============================================================
 offset            registers
@@ -391,8 +409,8 @@ offset            registers
 0x404             FORCE_TAKE
 ================  ============================================================
 
-Fields, reset values, unmapped addresses and the order of accesses that meet
-are given in the interface specification (Registers).
+Fields, reset values, unmapped addresses, response times and the order of
+accesses that meet are given in the interface specification (Registers).
 
 Hand-off views and reports
 --------------------------
@@ -458,4 +476,5 @@ linked tiles' skew 97.0 ps against 100). The project's list of open items
   routes the clock trunk again and moves the tile clock pins, so a further
   ECO on the block needs the skew check again (``make check-targets-top``).
 - ``scan_en`` is not timed. It reaches its last load 2.71 ns after the pin
-  at SS; a tester should allow the 10 ns that the scan simulation allows.
+  at SS, inside the time that the interface specification (Scan) leaves to
+  the block around its change.

@@ -66,8 +66,7 @@ bus of n streams holds stream s in bits 32s+31 to 32s (data) or bit s.
    * - ``scan_en``
      - in
      - static
-     - 0 in functional mode, 1 in shift; changes only while every clock is
-       stopped
+     - 0 in functional mode, 1 in shift (see Scan)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - ``scan_clk``
@@ -91,13 +90,13 @@ holds ``vout_tvalid`` and its data until ``vout_tready``. ``vout_tuser`` is
 high on the first word of a frame and ``vout_tlast`` on the last word of a
 line, exactly as they entered.
 
-Full rate needs lines of whole eight-word cells, or lines of at least 3
-words at the built buffer depth of 5 (11 words at a depth of 4). Shorter
-lines lose rate to short cells.
+Full rate needs lines of at least 3 words at the built buffer depth of 4
+(``MIDDLE_BUFFER_DEPTH``). Shorter lines lose rate to short cells.
 
-Latency from a word at ``vin`` to the same word at ``vout`` is about 25
-cycles when nothing is blocked. It is not fixed, because a word waits in its
-cell builder until the next word shows whether it ends the cell.
+When nothing is blocked, the first word of a frame reaches ``vout`` 14 to 16
+cycles after it was taken at ``vin``. A later word of a steady stream takes
+up to 24 cycles, because it waits in its cell builder until the next word
+shows whether it ends the cell, and then for the output's pacing.
 
 Routing
 -------
@@ -115,10 +114,20 @@ two enabled inputs share a link of either kind. Eight middle switches for
 four inputs a tile make every unicast permutation routable, so a new route
 never needs to move an existing one.
 
-Two streams routed onto one link by mistake share it cell by cell. Each then
-gets about half of the link, so both slow and their inputs push back with
-``vin_tready``. Their outputs still see only whole frames of the source they
-follow.
+Two inputs of one tile that name the same middle switch by mistake do not
+share link (n/4, j). The first of them to send a cell on it holds the link
+until its release cell has passed. The other waits, with its cells in its
+cell builder, and its ``vin_tready`` falls when its FIFO fills. A release
+that the waiting input sends meanwhile is taken and dropped, because no
+output follows that input through the link. Every output therefore sees
+whole frames of one input and changes input only after a release.
+
+Streams of different tiles that meet on a link (j, k) share it cell by cell.
+Each then gets about half of the link while both send, so both slow and
+their inputs push back with ``vin_tready``. A link is held for a whole cell,
+so when a source pauses in mid-cell the other stream waits until that cell
+ends. For a source that has stopped, a forced take ends the cell. The
+outputs still see only whole frames of the source they follow.
 
 Delivery
 --------
@@ -128,9 +137,9 @@ word reaches every output that follows its stream when the word arrives
 there, in order. An output that follows no source takes the first frame
 start that arrives for it from any source whose mask names it, and follows
 that source from then on. It leaves its source only when a release from
-that source arrives, which every take and disable sends. Words for an output
-that are still waiting for a release from its old source are dropped at that
-output.
+that source arrives. Every disable sends one, and so does every take that
+changes the mask or the middle switch. Words for an output that are still
+waiting for a release from its old source are dropped at that output.
 
 An input whose entry is disabled accepts and discards its stream.
 
@@ -144,9 +153,11 @@ were held (eight in the FIFO and one in the port register), followed by the
 next frame from its start. If the receiver is still stalled at that frame
 start, the FIFO is still full and the output stays in drop mode until a
 frame start finds room in the FIFO, so a long stall counts once and the
-other outputs of the stream never wait for it again. With STALL_LIMIT at 0 an output never drops, and
-a stalled receiver halts every output of the stream and, in the end, the
-input.
+other outputs of the stream never wait for it again. A release that reaches
+an output in drop mode frees it, and the output stays in drop mode
+(OUTPUT_STATUS bit 8) until it takes a frame start with room in its FIFO.
+With STALL_LIMIT at 0 an output never drops, and a stalled receiver halts
+every output of the stream and, in the end, the input.
 
 Takes
 -----
@@ -154,8 +165,11 @@ Takes
 Software writes the shadow entries of the inputs it wants to change and then
 writes their bits to TAKE. The take copies each selected shadow entry to a
 pending entry in one cycle, so later shadow writes do not change it. Each
-input applies its pending entry at its own next frame start: the first cell
-of the new frame already uses the new entry.
+input applies its pending entry at the next frame start to reach its cell
+builder, and the first cell of that frame already uses the new entry. That
+frame start may have entered at ``vin`` before the take and waited in the
+input's port register or FIFO (up to nine words) while the builder was held
+up.
 
 When a take disables an enabled entry, or changes its mask or middle index,
 the input first sends a release to every output of its old mask, through the
@@ -164,18 +178,27 @@ takes the next frame start that arrives for it. A disabled entry sends no
 release.
 
 An input sets its TAKE_APPLIED bit when it has applied the pending entry and
-sent its release. A new take or forced take clears it. Software may give a link freed by a take to another stream
-only after TAKE_APPLIED is set, in a later take.
+sent its release. A new take or forced take clears it. Software may give a
+link freed by a take to another stream only after TAKE_APPLIED is set, in a
+later take.
 
 A take can cost an output up to one frame: the new source's frame start may
 arrive just before the old source's release, and the output then waits for
-the next one. A take never splits a frame at an output.
+the next one. It can cost more than one frame while another output of the
+old entry stalls the old path (until that output drops, or for as long as it
+stalls at STALL_LIMIT 0), because the release follows the old cells on that
+path. An output in both masks drops the new source's words until the release
+arrives. A take never splits a frame at an output.
 
-A forced take (FORCE_TAKE) applies at once, without waiting for a frame
-start. It is meant for a source that has stopped and will never reach one.
-The input ends its open cell with the word it holds, sends the release, and
-applies the entry. The outputs then wait for a frame start from their new
-source.
+A forced take (FORCE_TAKE) applies without waiting for a frame start. It is
+meant for a source that has stopped and will never reach one. The input ends
+its open cell with the word it holds, sends the release, and applies the
+entry. The outputs then wait for a frame start from their new source. The
+forced take waits, with INPUT_STATUS bit 9 set, until the input can send its
+cell end and release into its link. Behind a link that another input of the
+tile holds (Routing), it waits until that input releases the link. At
+STALL_LIMIT 0 a stopped receiver of the old entry holds the forced take
+until the receiver resumes or a nonzero STALL_LIMIT makes that output drop.
 
 Collisions and order
 ~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +213,7 @@ Collisions and order
        release at most is sent, built from the active entry at the time of
        application
    * - FORCE_TAKE on an input whose take is pending
-     - the current shadow entry is applied at once, as a forced take
+     - the current shadow entry is applied as a forced take
    * - TAKE and FORCE_TAKE of one input in one write sequence
      - the later write wins: a take replaces a pending forced take and a
        forced take replaces a pending take
@@ -206,7 +229,10 @@ Collisions and order
      - it is read and discarded at that middle switch or egress switch
    * - DROP_COUNT cleared in the cycle of a new drop
      - the new drop is counted, so the register reads 1
-   * - two streams on one link
+   * - two inputs of one tile on one link (n/4, j)
+     - the first to send a cell holds the link until its release; the other
+       waits, and a release that it sends meanwhile is dropped
+   * - streams of different tiles on one link (j, k)
      - shared cell by cell, in rotating order
    * - one multicast cell and other cells wanting its outputs
      - a cell is granted all its outputs together or none; waiting cells are
@@ -289,8 +315,14 @@ and its data, in either order. When a write and a read are both waiting in
 the same cycle, the write is served first, so the read returns the new
 value. A read whose address arrives before the write's second half is served
 first, so software that needs an order waits for the write's response.
-Responses are held until BREADY or RREADY. A write takes 4 ``clk`` cycles
-from its handshake to BVALID, and a read 8 to RVALID.
+Responses are held until BREADY or RREADY. A write that reaches a tile,
+TAKE or FORCE_TAKE takes 4 ``clk`` cycles from its handshake to BVALID, and
+a read of a tile 8 to RVALID. An access that the slave answers itself (an
+unmapped address, a partial strobe, a write to a read-only register except
+DROP_COUNT, a read of TAKE or FORCE_TAKE) takes 2. A write whose address and
+data arrive apart counts from the later handshake. An access that arrives
+while another is served waits in the slave and counts from the handshake of
+that other access's response.
 
 Resets
 ------
@@ -306,6 +338,14 @@ presents none that early, because every access first crosses from ``aclk``
 through the bridge's request toggle; ``top:resets`` issues an access in the
 first cycle after each reset ends and checks its answer. A change that
 shortens the bridge must keep that margin.
+
+The ports close with the reset pins. ``axil_awready``, ``axil_wready``,
+``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are gated by the level
+of ``aresetn``, and ``vin_tready`` and ``vout_tvalid`` by the level of
+``rst_n``, so each falls as its pin falls, without a clock edge. The tiles
+see ``vin_tvalid`` and ``vout_tready`` gated in the same way, so no handshake
+is taken behind a closed port. A port opens again only after the logic
+behind it has left reset, as above.
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +383,13 @@ chains from ``scan_in[c]`` to ``scan_out[c]``, shifting on ``scan_clk`` at up
 to 200 MHz. The chain order and its length are given in the scan chain
 definition files that come with the netlists. Functional ports are
 ignored while shifting, and functional outputs toggle.
+
+``scan_en`` changes only while every clock is stopped, at least one shift
+period (5 ns at the pins) after the last edge of any clock and at least one
+shift period before the next. That next edge is the first ``scan_clk`` edge
+on entering shift and the capture edge of ``clk`` on leaving it. The driver
+outside the block may take up to 2.0 ns of the period, the scan ports'
+budget.
 
 Tile interface
 --------------

@@ -103,14 +103,14 @@ A stream of three words in eight cycles is 0.375 payload words a cycle. A
 line of L words becomes ceil(L/8) cells, each with one header, so the link
 must carry 0.375 (L + ceil(L/8)) / L words a cycle. Full rate needs
 
-   ceil(L/8) / L <= 9 DEPTH / (8 x 3) - 1
+   ceil(L/8) / L <= 8 DEPTH / 27 - 1
 
-which gives 0.185 at depth 4 and 0.48 at depth 5. At depth 4 lines of 9 and
-10 words fall short and every line of 11 words or more runs at full rate
-(the worst case above 10 is 2/11 = 0.18). At depth 5 every line of 3 words or
-more runs at full rate. The minimum line length for full rate is therefore
-11 words at depth 4 and 3 words at depth 5. Lines of whole cells need 0.42
-words a cycle.
+(DEPTH words in 9 cycles against 0.375 words a cycle), which gives 0.185 at
+depth 4 and 0.48 at depth 5. By this bound lines of 9 and 10 words would fall
+short at depth 4. The built loop gives a credit back after 8 cycles, so the
+bound there is ceil(L/8) / L <= DEPTH / 3 - 1, which is 0.33 at depth 4, and
+every line of 3 words or more runs at full rate at the built depth of 4.
+Lines of whole cells need 0.42 words a cycle.
 
 Tile units
 ----------
