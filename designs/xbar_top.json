@@ -72,14 +72,14 @@
       "+test=workload",
       "+test=takes",
       "+test=force",
-      "+test=stall",
+      "+test=stall,credits",
       "+test=disable",
       "+test=axil",
       "+test=resets",
       "+test=conflict",
       "+test=pressure",
       "+test=contention",
-      "+test=credits"
+      "+test=shared,reset_ports"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
 review of the plan followed, and a third of the revised clock trees and
-power grid after the first full pass (rows C1 to C6). Every finding below
-held for the plan and changed it. Bench runs are named ``BENCH:RUN``, where ``top`` is
-``xbar_top_tb`` and ``tile`` is ``xbar_tile_tb``.
+power grid after the first full pass (rows C1 to C6). Every finding of
+those reviews held for the plan and changed it. Rows B1 and B2 are faults of
+the built block found after its first release, each with the change to the
+specification and the RTL that fixed it. Bench runs are named
+``BENCH:RUN``, where ``top`` is ``xbar_top_tb`` and ``tile`` is
+``xbar_tile_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +201,34 @@ held for the plan and changed it. Bench runs are named ``BENCH:RUN``, where ``to
        tile's worst drop to the top's at that tile's pins, and states the
        supply it divides by.
      - ``make check-targets-top`` and the IR reports of both modes
+   * - B1
+     - medium
+     - Two inputs of one tile that named one middle switch by mistake
+       shared link (t, j) cell by cell. The egress switches tell sources
+       apart by link and ingress tile alone, so an output that followed one
+       input took the other's cells, and a frame start of the other reached
+       it inside a frame.
+     - The input whose cell takes a free link holds it until its release
+       has passed, and the other inputs that name the middle switch wait in
+       their cell builders. A release from an input that does not hold the
+       link is dropped at the ingress switch. Streams of different tiles
+       share a link (j, k) cell by cell.
+     - ``top:shared`` (two inputs of tile 0 to one output until a take moves
+       the holder), ``top:disable`` (a disable that hands the link to the
+       waiting input, and an idle input's release dropped behind the
+       holder), ``top:pressure`` and ``top:contention`` (streams of two and
+       four tiles on every egress link in use), ``tile:cells`` (a held link
+       passed on only at a release, four inputs in turn)
+   * - B2
+     - medium
+     - The ready and valid ports closed only once their reset had passed its
+       synchroniser. BVALID, RVALID and the AXI4-Lite readies stayed high for
+       three ``aclk`` edges after ``aresetn`` fell, and ``vin_tready`` and
+       ``vout_tvalid`` for five ``clk`` edges after ``rst_n`` fell, so words
+       offered then were taken in and lost.
+     - Every port's valid and ready signals are gated by the level of its
+       reset pin as well as by the synchronised reset, and the tiles see the
+       gated video handshakes.
+     - ``top:reset_ports`` (responses met by ``aresetn`` 0 to 3 cycles after
+       their handshake and once up, a word held at an output met by
+       ``rst_n``, the ports checked from the pin's fall), ``top:resets``

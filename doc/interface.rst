@@ -196,9 +196,11 @@ its open cell with the word it holds, sends the release, and applies the
 entry. The outputs then wait for a frame start from their new source. The
 forced take waits, with INPUT_STATUS bit 9 set, until the input can send its
 cell end and release into its link. Behind a link that another input of the
-tile holds (Routing), it waits until that input releases the link. At
-STALL_LIMIT 0 a stopped receiver of the old entry holds the forced take
-until the receiver resumes or a nonzero STALL_LIMIT makes that output drop.
+tile holds (Routing), it waits until that input releases the link if it
+has a cell end to send, and otherwise its release is dropped and it applies
+at once. At STALL_LIMIT 0 a stopped receiver of the old entry holds the
+forced take until the receiver resumes or a nonzero STALL_LIMIT makes that
+output drop.
 
 Collisions and order
 ~~~~~~~~~~~~~~~~~~~~

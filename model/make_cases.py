@@ -18,8 +18,11 @@ force     sources that stop three payload words into a cell, forced takes
 stall     one output in each tile held off for four frames of a 32-way
           multicast; DROP_COUNT reads 1 and the drop mode bit reads back
 disable   a disabled input, a disable whose release frees an output for
-          another source, a re-enable that must send no release, an output
-          held with STALL_LIMIT 0, and two streams on one link by mistake
+          another source, a re-enable that must send no release, a disable
+          whose release hands an ingress link to the input waiting for it,
+          the dropped release of an input behind one that holds its link,
+          an output held with STALL_LIMIT 0, and streams of two tiles on
+          one egress link by mistake
 axil      register reset values, read-back, unmapped addresses, bad
           strobes, read-only writes, held responses, writes with reads in
           the same and the following cycles, and takes while a take is
@@ -29,15 +32,20 @@ resets    a write met by each reset, then aresetn alone and rst_n alone in
 conflict  a freed egress link reused while the old source's release is
           slowed by a shared link, and three inputs on one middle switch
           where one multicast needs both links that the others hold
-pressure  every link in use shared by two streams, the egress links by
-          streams from two tiles, with random vout_tready on every output;
-          three takes move every input to another middle switch, so that
-          every link of the fabric is shared under backpressure
-contention  four streams on every shared link, from two tiles through each
-          middle switch, with random vout_tready, then the scan path
+pressure  every egress link in use shared by streams from two tiles, with
+          random vout_tready on every output; three takes move every input
+          to another middle switch, so that every link of the fabric
+          carries traffic under backpressure and every egress link is
+          shared
+contention  four streams from four tiles on every egress link in use, with
+          random vout_tready, then the scan path
 credits   single streams whose held outputs (STALL_LIMIT 0) back them up
           through each credit loop to their inputs, beside streams on the
           own ingress link and another output link of one middle switch
+shared    two inputs of one tile on one middle switch to one output, by
+          mistake, until a take moves the first of them away
+reset_ports  write and read responses met by aresetn, and a word held at
+          an output met by rst_n, with the ports checked from the pin's fall
 
 Run from the repository root: python3 model/make_cases.py
 """
@@ -503,27 +511,60 @@ def stall_case():
 
 
 def disable_case():
-    case = Case("disable", "disabled inputs, releases on disable, and two streams on one link")
-    for n, delay in ((5, 0), (6, 60), (7, 30), (14, 15)):
-        case.stream(n, 11, lines=3, words=13, delay=delay)
-    for n in (12, 13):
-        stream = case.stream(n, 4, lines=2, words=16, delay=5 * n)
+    case = Case("disable", "disabled inputs, releases on disable, held and dropped releases, and two streams on one link")
+    for n, delay in ((5, 0), (6, 60), (7, 30), (14, 15), (13, 10)):
+        case.stream(n, 14, lines=3, words=13, delay=delay)
+    case.stream(18, 8, lines=4, words=24, delay=20)
+    for n, delay in ((12, 60), (9, 65), (15, 40)):
+        stream = case.stream(n, 4, lines=2, words=16, delay=delay)
         stream.congested = True
         case.expect_stalls(n, True)
 
-    # Inputs 12 and 13 both cross middle switch 2, so they share the ingress
-    # link (3, 2) by mistake.
+    # Inputs 12 and 9 come from tiles 3 and 2 and both cross middle switch 2
+    # to tile 4, so they share the egress link (2, 4) by mistake.
     case.set_route(12, bit(17), 2)
-    case.set_route(13, bit(26), 2)
+    case.set_route(9, bit(19), 2)
+
+    # Inputs 13 and 15 both sit in tile 3 and name middle switch 4. Input 13
+    # starts first and holds link (3, 4), so input 15 waits until input 13
+    # is disabled.
+    case.set_route(13, bit(20), 4)
+    case.set_route(15, mask_of([20, 21]), 4)
+    case.set_route(18, bit(24), 4)
     case.set_route(5, bit(10), 6)
     case.set_route(14, bit(11), 5)
     case.set_route(7, bit(31), 1)
     case.set_control(7, 1, False)
     case.set_stall_limit(11, 0)
-    case.take([12, 13, 5, 14, 7])
+    case.take([12, 9, 13, 15, 18, 5, 14, 7])
+
+    # Input 16 has no source and names the own middle switch of tile 4
+    # beside input 18, so it never sends a cell on link (4, 4). Its entry
+    # goes live at once through a forced take.
+    case.set_route(16, bit(24), 4)
+    case.take([16], forced=True)
     case.start()
     mid_point(case, 5, 1)
     case.check_input(7)
+
+    # Input 18 holds link (4, 4), and the release lands early in one of its
+    # frames. Were it passed on, output 24 would leave input 18 there.
+    case.label("disable input 16 behind input 18; its release is dropped")
+    case.set_control(16, 4, False)
+    mid_point(case, 18, 1)
+    case.take([16], forced=True)
+    case.wait_applied(16)
+    case.check_output(24)
+
+    # The cells of input 15 follow the release on link (3, 4), so output 20
+    # takes input 15 from its first frame.
+    case.label("disable input 13; its release lets input 15 onto link (3, 4)")
+    case.set_control(13, 4, False)
+    safe_point(case, [13])
+    case.take([13])
+    case.wait_applied(13)
+    case.check_output(20)
+    case.check_output(21)
 
     case.label("output 11 held with a stall limit of 0: nothing is dropped")
     case.ready(11, READY_HELD)
@@ -547,7 +588,7 @@ def disable_case():
     case.check_output(10)
 
     case.label("re-enable input 5 elsewhere; the disabled entry owes no release")
-    case.set_route(5, bit(18), 4)
+    case.set_route(5, bit(18), 3)
     safe_point(case, [5])
     case.take([5])
     case.wait_applied(5)
@@ -556,8 +597,8 @@ def disable_case():
     case.check_input(5)
     case.read(drop_count(11), 0)
     case.end()
-    add_rate_checks(case, outputs=[o for o in range(OUTPUTS) if o not in (17, 26, 11)])
-    for o in (17, 26):
+    add_rate_checks(case, outputs=[o for o in range(OUTPUTS) if o not in (17, 19, 11)])
+    for o in (17, 19):
         case.expect_rate(o, 3.0, 10.5)
     return case
 
@@ -775,7 +816,8 @@ def conflict_case():
 
 
 def pressure_case():
-    case = Case("pressure", "every used link shared by two streams under random vout_tready, in four configurations")
+    case = Case("pressure", "every link in use under random vout_tready, the egress links shared by two tiles, "
+                "in four configurations")
     rng = random.Random(505)
     frames = 18
     for n in range(INPUTS):
@@ -783,52 +825,62 @@ def pressure_case():
         stream.congested = True
         case.expect_stalls(n, True)
 
-    # Inputs 4t and 4t+1, and 4t+2 and 4t+3, go as pairs through one middle
-    # switch, so each pair shares its ingress link. Two pairs from two tiles
-    # form a couple that sends one stream of each pair to each of two tiles,
-    # so each egress link in use carries two streams from two input links.
-    # The outputs stay fixed and every take moves each couple to another
-    # middle switch, so that over the four configurations every link of the
-    # fabric carries two streams under backpressure.
-    # Couple q takes the first pair of tile order[q] and the second of tile
-    # order[q + 1], and sends to tiles targets[q] and targets[q + 1]. With
-    # couple q on middle switch (q + 2c) mod 8 in configuration c, the two
-    # couples of any tile use all eight middle switches over the four.
-    order = list(range(8))
+    # Port p of tile a (a random input of that tile) crosses middle switch
+    # a + offsets[c][p] in configuration c and goes to output tile
+    # a + reach[p], with tiles, middle switches and output tiles relabelled
+    # at random. Each tile then uses four middle switches and each middle
+    # switch hears four tiles, whose streams pair off onto two egress links,
+    # two tiles on each. Over the four configurations every egress link
+    # carries such a pair once and every ingress link a stream twice. The
+    # outputs stay fixed and every take moves every input to another middle
+    # switch. From configuration 1 to 2, ports 0 and 1 move onto the links
+    # that ports 2 and 3 of their tile leave, so each may wait there until
+    # the other's release has passed.
+    offsets = [(0, 1, 2, 3), (4, 5, 6, 7), (6, 7, 0, 1), (2, 3, 4, 5)]
+    reach = (0, 1, 3, 4)
+    tiles = list(range(8))
+    middles = list(range(8))
     targets = list(range(8))
-    relabel = list(range(8))
-    rng.shuffle(order)
+    rng.shuffle(tiles)
+    rng.shuffle(middles)
     rng.shuffle(targets)
-    rng.shuffle(relabel)
-    couples = [((4 * order[q], 4 * order[q] + 1), (4 * order[(q + 1) % 8] + 2, 4 * order[(q + 1) % 8] + 3))
-               for q in range(8)]
-    tiles_of_couple = [(targets[q], targets[(q + 1) % 8]) for q in range(8)]
-    handed = [0] * 8
+    ports = [rng.sample(range(4), 4) for _ in range(8)]
     outputs = {}
-    for q, couple in enumerate(couples):
-        for pair in couple:
-            for member, n in enumerate(pair):
-                k = tiles_of_couple[q][member]
-                outputs[n] = 4 * k + handed[k]
-                handed[k] += 1
-    plan = {(c, q): relabel[(q + 2 * c) % 8] for c in range(4) for q in range(8)}
-    used = set()
-    for (c, q), j in plan.items():
-        for pair in couples[q]:
-            used.add(("ingress", pair[0] // 4, j, c))
-        for k in tiles_of_couple[q]:
-            used.add(("egress", j, k, c))
-    if len({link[:3] for link in used}) != 128:
+    plan = {}
+    for a in range(8):
+        for p in range(4):
+            n = 4 * tiles[a] + ports[a][p]
+            outputs[n] = 4 * targets[(a + reach[p]) % 8] + p
+            for c in range(4):
+                plan[c, n] = middles[(a + offsets[c][p]) % 8]
+    if sorted(outputs.values()) != list(range(OUTPUTS)):
+        raise CaseError("pressure: the outputs are not a permutation")
+    ingress = set()
+    egress = set()
+    for c in range(4):
+        senders = {}
+        for n in range(INPUTS):
+            if c > 0 and plan[c, n] == plan[c - 1, n]:
+                raise CaseError("pressure: input %d keeps its middle switch" % n)
+            links = links_of(n, Entry(True, plan[c, n], bit(outputs[n])))
+            for link in links:
+                senders.setdefault(link, []).append(n)
+        for link, streams in senders.items():
+            if link[0] == "ingress" and len(streams) != 1:
+                raise CaseError("pressure: %s carries %s" % (link, streams))
+            if link[0] == "egress" and len({n // 4 for n in streams}) != 2:
+                raise CaseError("pressure: %s carries %s" % (link, streams))
+        ingress |= {link for link in senders if link[0] == "ingress"}
+        egress |= {link for link in senders if link[0] == "egress"}
+    if len(ingress) != 64 or len(egress) != 64:
         raise CaseError("pressure: the configurations do not cover every link")
 
     def configure(c):
-        for q, couple in enumerate(couples):
-            for pair in couple:
-                for n in pair:
-                    if c == 0:
-                        case.set_route(n, bit(outputs[n]), plan[c, q])
-                    else:
-                        case.set_control(n, plan[c, q], True)
+        for n in range(INPUTS):
+            if c == 0:
+                case.set_route(n, bit(outputs[n]), plan[c, n])
+            else:
+                case.set_control(n, plan[c, n], True)
 
     configure(0)
     case.take(range(INPUTS))
@@ -854,7 +906,7 @@ def pressure_case():
 
 
 def contention_case():
-    case = Case("contention", "four streams on every shared link, from two tiles, then the scan path")
+    case = Case("contention", "four streams from four tiles on every egress link in use, then the scan path")
     case.flags |= FLAG_SCAN
     rng = random.Random(606)
     for n in range(INPUTS):
@@ -862,26 +914,24 @@ def contention_case():
         stream.congested = True
         case.expect_stalls(n, True)
 
-    # All four inputs of a tile share one ingress link, and two tiles share
-    # each of four middle switches. Every middle switch sends to two tiles,
-    # two streams from each of its ingress tiles to each of them, so every
-    # egress link in use carries four streams from two input links and the
-    # allocator arbitrates on all of them.
-    middles = rng.sample(range(8), 4)
-    sources = list(range(8))
+    # Port p of tile a crosses middle switch a + 2p, so every middle switch
+    # hears four tiles, and each middle switch sends all four streams to the
+    # outputs of one tile (tiles, middle switches and output tiles relabelled
+    # at random). Every egress link in use then carries four streams from
+    # four ingress links, and the allocator arbitrates among them.
+    tiles = list(range(8))
+    middles = list(range(8))
     targets = list(range(8))
-    rng.shuffle(sources)
+    rng.shuffle(tiles)
+    rng.shuffle(middles)
     rng.shuffle(targets)
-    for g, j in enumerate(middles):
-        tiles_in = sources[2 * g:2 * g + 2]
-        tiles_out = targets[2 * g:2 * g + 2]
-        for side, t in enumerate(tiles_in):
-            for port in range(4):
-                n = 4 * t + port
-                k = tiles_out[port % 2]
-                o = 4 * k + 2 * side + port // 2
-                case.set_route(n, bit(o), j)
-                case.expect_rate(o, 3.5, 5.5)
+    for a in range(8):
+        for p in range(4):
+            n = 4 * tiles[a] + p
+            m = (a + 2 * p) % 8
+            o = 4 * targets[m] + p
+            case.set_route(n, bit(o), middles[m])
+            case.expect_rate(o, 3.5, 5.5)
     case.take(range(INPUTS))
     for o in range(OUTPUTS):
         case.ready(o, READY_SPARSE)
@@ -925,8 +975,88 @@ def credits_case():
     return case
 
 
+def shared_case():
+    case = Case("shared", "two inputs of one tile on one middle switch to one output")
+    frames = 8
+
+    # Inputs 1 and 2 both sit in tile 0 and cross middle switch 3 to output
+    # 9, so they name link (0, 3) by mistake from the first cycle. Input 1
+    # sends the first cell and holds the link at full rate, and input 2 is
+    # held off, until a take moves input 1 to output 10. Only then may a
+    # frame of input 2 start at output 9.
+    for n in (1, 2):
+        stream = case.stream(n, frames, lines=2, words=16)
+        stream.congested = True
+    case.expect_stalls(1, False)
+    case.expect_stalls(2, True)
+    case.set_route(1, bit(9), 3)
+    case.set_route(2, bit(9), 3)
+    case.take([1, 2], forced=True)
+    case.start()
+
+    case.label("input 1 moves to output 10 through middle switch 5")
+    case.set_route(1, bit(10), 5)
+    case.point(1, 3, 1)
+    case.take([1], mark=0)
+    case.wait_applied(1)
+    case.poll(output_status(10), 1 | (5 << 1))
+    case.poll(output_status(9), 1 | (3 << 1))
+    case.end()
+
+    # The cells of input 2 wait behind the release of input 1 on the same
+    # path, so output 9 is free when frame 0 of input 2 arrives and shows
+    # every frame of it.
+    case.expect_segments(9, [(1, 0, 0, mark_frame(0, 1, offset=-1), mark_frame(0, 1, high=True, offset=-1)),
+                             (2, 0, 0, frames - 1, 0)])
+    return case
+
+
+def reset_ports_case():
+    case = Case("reset_ports", "valid and ready low from the fall of each reset pin")
+    n, o = 6, 21
+    case.stream(n, 8, lines=3, words=16)
+    case.expect_stalls(n, None)
+
+    # A write met before its response may or may not have reached the
+    # core, so the register is written again before the next one.
+    case.label("write responses met by aresetn")
+    value = STALL_LIMIT_RESET
+    for k, delay in enumerate((None, 0, 1, 2, 3)):
+        data = 0x100 + k
+        case.response_in_reset(stall_limit(0), data, value, delay=delay)
+        if delay is not None:
+            case.write(stall_limit(0), data)
+        value = data
+
+    case.label("read responses met by aresetn")
+    for delay in (None, 0, 1, 2, 3):
+        case.response_in_reset(stall_limit(0), value, value, read=True, delay=delay)
+
+    case.label("rst_n over a word held at output 21")
+    case.set_route(n, bit(o), 2)
+    case.set_stall_limit(o, 0)
+    case.take([n])
+    case.start()
+    mid_point(case, n, 1)
+    case.ready(o, READY_HELD)
+    case.wait(24)
+    case.core_reset(12, held=(n, o))
+    case.ready(o, READY_ON)
+    case.read(stall_limit(o), STALL_LIMIT_RESET)
+    case.read(output_status(o), 0)
+
+    case.label("input 6 to output 21 again after the reset")
+    case.set_route(n, bit(o), 4)
+    safe_point(case, [n])
+    case.take([n])
+    case.wait_applied(n)
+    case.check_output(o)
+    case.end()
+    return case
+
+
 CASES = [routes_case, workload_case, takes_case, force_case, stall_case, disable_case, axil_case,
-         resets_case, conflict_case, pressure_case, contention_case, credits_case]
+         resets_case, conflict_case, pressure_case, contention_case, credits_case, shared_case, reset_ports_case]
 
 
 def main():

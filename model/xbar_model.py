@@ -115,6 +115,7 @@ OP_SCAN = 12
 OP_MARK_TAKE = 13
 OP_LABEL = 14
 OP_WRITE_IN_RESET = 15
+OP_RESPONSE_IN_RESET = 16
 
 READY_ON = 0
 READY_HELD = 1
@@ -529,8 +530,9 @@ class Case:
         entry = self.shadow[n]
         self.applied[n] = False
         if forced:
+            frame = 0 if self.start_time is None or n not in self.streams else self.streams[n].frames_started()
             self.pending[n] = {"entry": entry, "time": self._forced_time(n, issue), "forced": True,
-                               "frame": self.streams[n].frames_started(), "spread": self.spread}
+                               "frame": frame, "spread": self.spread}
         elif mark is not None:
             self.pending[n] = {"entry": entry, "time": float("inf"), "forced": False, "frame": None}
             self.marks[n] = (entry, mark)
@@ -576,6 +578,9 @@ class Case:
         raise CaseError("%s: a take on a congested input needs a point on that input" % self.name)
 
     def _forced_time(self, n, issue):
+        if issue is not None and (self.start_time is None or n not in self.streams):
+            # Without a running source there is no frame to wait for.
+            return issue + (TAKE_LAND[0] + TAKE_LAND[1]) // 2
         stream = self.streams[n]
         if stream.stop is None or issue is None:
             raise CaseError("%s: forced takes are modelled on stopped sources only" % self.name)
@@ -629,9 +634,29 @@ class Case:
 
     # Resets
 
-    def core_reset(self, cycles):
-        self._command(OP_CORE_RESET, cycles, comment="rst_n low for %d cycles" % cycles)
+    def core_reset(self, cycles, held=None):
+        """With held = (n, o), the bench first waits for a word held at
+        output o while input n is ready, and checks the video ports from
+        the fall of rst_n."""
+        if held is None:
+            self._command(OP_CORE_RESET, cycles, comment="rst_n low for %d cycles" % cycles)
+        else:
+            n, o = held
+            self._command(OP_CORE_RESET, cycles, n, o, 1,
+                          comment="rst_n low for %d cycles over a word held at output %d" % (cycles, o))
+            self._advance(0, 16)
         self._reset_core(cycles)
+
+    def response_in_reset(self, address, data, old, read=False, delay=None):
+        """An access whose response aresetn meets, delay clk cycles after its
+        handshake or with None once the response is up. The bench reads
+        the register at once after the reset: old for a read, data for a
+        write whose response was up, either for a write met earlier."""
+        flags = int(read) | ((0 if delay is None else delay + 1) << 4)
+        when = "with its response up" if delay is None else "%d cycles after its handshake" % delay
+        self._command(OP_RESPONSE_IN_RESET, address, data, old, flags,
+                      comment="%s %03x met by aresetn %s" % ("read" if read else "write", address, when))
+        self._advance(READ_CYCLES + 2 * 16 + READ_CYCLES, ACCESS_SPREAD)
 
     def write_in_reset(self, address, data, core, delay):
         """A write that rst_n (core) or aresetn meets after delay aclk edges."""
@@ -705,16 +730,20 @@ class Case:
     def _deliveries(self, o):
         """Segments of output o, and whether it follows a source at the end."""
         _, _, entry_log, releases, _ = self._projected()
+        holds = self._link_holds(entry_log, releases)
         events = []
         for n, stream in self.streams.items():
             for f in range(stream.frames_started()):
                 entry = self._entry_for(entry_log, n, f)
                 if entry.enable and (entry.mask >> o) & 1:
-                    events.append((self.frame_start(n, f), 1, n, "frame", f))
+                    events.append((holds["frames"].get((n, f), self.frame_start(n, f)), 1, n, "frame", f))
         for release in releases:
             old = release["old"]
+            if id(release) in holds["dropped"]:
+                continue
             if old.enable and (old.mask >> o) & 1:
-                events.append((release["time"], 0, release["input"], "release", release))
+                time = holds["releases"].get(id(release), release["time"])
+                events.append((time, 0, release["input"], "release", release))
         for at in self.resets:
             events.append((at, 0, -1, "reset", None))
         events.sort(key=lambda event: event[:3])
@@ -731,7 +760,7 @@ class Case:
                     continue
                 if detail["forced"]:
                     self._close_stopped(follow)
-                follow = self._after_release(o, events, detail, segments, entry_log)
+                follow = self._after_release(o, events, detail, segments, entry_log, holds)
             elif follow is None:
                 follow = self._open(segments, n, detail, detail, entry_log)
             elif n == follow["source"] and detail > follow["last"]:
@@ -774,17 +803,21 @@ class Case:
             segment["end"] = END_CUT
             segment["cut"] = words
 
-    def _after_release(self, o, events, release, segments, entry_log):
+    def _after_release(self, o, events, release, segments, entry_log, holds):
         """Output o is freed: the first frame start after the release wins, and
         one that arrives close to the release may or may not be taken."""
         window = RACE_WINDOW + release["spread"]
-        released = release["time"]
+        released = holds["releases"].get(id(release), release["time"])
         later_resets = [e[0] for e in events if e[3] == "reset" and e[0] > released]
         candidates = [e for e in events if e[3] == "frame" and e[0] >= released - window
                       and (not later_resets or e[0] < later_resets[0])]
         if not candidates:
             return None
         first = candidates[0]
+
+        # A cell that waited for this release on the same link arrives after it
+        if holds["behind"].get((first[2], first[4])) == id(release):
+            return self._open(segments, first[2], first[4], first[4], entry_log)
         if self.streams[first[2]].congested:
             raise CaseError("%s: output %d races a release against congested input %d"
                             % (self.name, o, first[2]))
@@ -794,6 +827,111 @@ class Case:
             raise CaseError("%s: output %d could follow more than one source after the release at %d"
                             % (self.name, o, released))
         return self._open(segments, first[2], first[4], first[4] + 1, entry_log)
+
+    # Ingress links held by one input
+
+    def _spans(self, n, entry_log, releases):
+        """Spans of frames that input n sends under one enabled entry, each
+        from its first frame start to the release or core reset that ends
+        it (inf when nothing does, None when a take of unknown time will)."""
+        stream = self.streams.get(n)
+        if stream is None:
+            return []
+        spans = []
+        for f in range(stream.frames_started()):
+            entry = self._entry_for(entry_log, n, f)
+            begin = self.frame_start(n, f)
+            last = spans[-1] if spans else None
+            if (last is not None and last["entry"] == entry and last["last"] == f - 1
+                    and not any(last["begin"] < at <= begin for at in self.resets)):
+                last["last"] = f
+                continue
+            if entry.enable:
+                spans.append({"input": n, "entry": entry, "first": f, "last": f, "begin": begin,
+                              "reliable": f == 0 or not stream.congested})
+        for span in spans:
+            ends = [r["time"] for r in releases
+                    if r["input"] == n and r["old"] == span["entry"] and r["time"] >= span["begin"]]
+            ends += [at for at in self.resets if at >= span["begin"]]
+            if ends:
+                span["end"] = min(ends)
+            elif n in self.marks and self.marks[n][0] != span["entry"]:
+                span["end"] = None
+            else:
+                span["end"] = float("inf")
+        return spans
+
+    def _link_holds(self, entry_log, releases):
+        """Link (n/4, j) carries one input at a time: the first to send a
+        cell on it holds it until its release has passed, and the cells of
+        another input of the tile that names it wait in its builder. A
+        release sent by an input that has sent no cell under that entry,
+        while another input holds the link, is dropped there.
+
+        Returns the delayed times of waiting frames and of their releases,
+        the dropped releases, the release that each first waiting frame
+        follows on its link, the outputs whose segments the case must state
+        because the order on a link is not known, and the inputs that wait
+        for ever by the end of the case."""
+        holds = {"frames": {}, "releases": {}, "dropped": set(), "behind": {}, "stated": set(), "stuck": []}
+        by_link = {}
+        for n in sorted(self.streams):
+            for span in self._spans(n, entry_log, releases):
+                by_link.setdefault((n // PORTS_PER_TILE, span["entry"].middle), []).append(span)
+        for link, spans in by_link.items():
+            spans.sort(key=lambda span: (span["begin"], span["input"]))
+            holder = None
+            for span in spans:
+                if holder is None or (holder["end"] is not None and span["begin"] >= holder["end"]):
+                    holder = span
+                    continue
+                n = span["input"]
+                if holder["end"] == float("inf") and span["end"] == float("inf"):
+                    holds["stuck"].append("input %d or input %d waits for ever on link %s"
+                                          % (holder["input"], n, link))
+                if (not holder["reliable"] or not span["reliable"]
+                        or span["begin"] - holder["begin"] <= RACE_WINDOW):
+                    for other in (holder, span):
+                        holds["stated"].update(o for o in range(OUTPUTS) if (other["entry"].mask >> o) & 1)
+                    continue
+                if not self.streams[n].congested:
+                    raise CaseError("%s: input %d waits behind input %d on link %s, so its stream is congested"
+                                    % (self.name, n, holder["input"], link))
+                if holder["end"] == float("inf"):
+                    holds["stuck"].append("input %d waits for ever behind input %d on link %s"
+                                          % (n, holder["input"], link))
+                    begin = float("inf")
+                elif holder["end"] is None:
+                    holds["stated"].update(o for o in range(OUTPUTS) if (span["entry"].mask >> o) & 1)
+                    begin = float("inf")
+                else:
+                    begin = holder["end"] + 1
+                    ending = [r for r in releases if r["input"] == holder["input"] and r["old"] == holder["entry"]
+                              and r["time"] == holder["end"]]
+                    if ending:
+                        holds["behind"][(n, span["first"])] = id(ending[0])
+                for f in range(span["first"], span["last"] + 1):
+                    holds["frames"][(n, f)] = max(begin, self.frame_start(n, f))
+                for r in releases:
+                    if r["input"] == n and r["old"] == span["entry"] and r["time"] >= span["begin"]:
+                        holds["releases"][id(r)] = max(begin, r["time"])
+                span["begin"] = begin
+                if span["end"] is not None:
+                    span["end"] = max(span["end"], begin)
+                holder = span
+        for r in releases:
+            old = r["old"]
+            if not old.enable:
+                continue
+            time = holds["releases"].get(id(r), r["time"])
+            link = (r["input"] // PORTS_PER_TILE, old.middle)
+            own = [span for span in by_link.get(link, []) if span["input"] == r["input"]
+                   and span["entry"] == old and span["begin"] <= time]
+            held = [span for span in by_link.get(link, []) if span["input"] != r["input"]
+                    and span["begin"] <= time and (span["end"] is None or time < span["end"])]
+            if held and not own:
+                holds["dropped"].add(id(r))
+        return holds
 
     def output_status_value(self, o):
         segments, following = self._deliveries(o)
@@ -832,6 +970,14 @@ class Case:
                     n, stream.frames, stream.lines, stream.words)
             for i, value in enumerate(values):
                 words[base + i] = value
+        _, _, entry_log, releases, _ = self._projected()
+        holds = self._link_holds(entry_log, releases)
+        if holds["stuck"]:
+            raise CaseError("%s: %s" % (self.name, "; ".join(holds["stuck"])))
+        unknown = sorted(holds["stated"] - set(self.stated))
+        if unknown:
+            raise CaseError("%s: the order of two inputs on an ingress link leaves outputs %s open; state them"
+                            % (self.name, unknown))
         for o in range(OUTPUTS):
             base = OUTPUT_BASE + OUTPUT_WORDS * o
             segments = self.segments(o)

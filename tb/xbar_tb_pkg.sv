@@ -38,6 +38,7 @@ package xbar_tb_pkg;
   localparam int OP_MARK_TAKE = 13;
   localparam int OP_LABEL = 14;
   localparam int OP_WRITE_IN_RESET = 15;
+  localparam int OP_RESPONSE_IN_RESET = 16;
 
   localparam int READY_ON = 0;
   localparam int READY_HELD = 1;

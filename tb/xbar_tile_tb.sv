@@ -100,10 +100,9 @@ module xbar_tile_tb;
   int          share_port;
   bit          share_in_cell;
   bit          share_first;
-  int          share_count;
   logic [3:0]  share_inputs;
-  int          share_cell[PORTS_PER_TILE];
-  logic [3:0]  blocked_history[PORTS_PER_TILE];
+  int          share_holder;
+  int          share_waits[PORTS_PER_TILE];
   int          egress_first[REMOTE_LINKS];
   logic [31:0] last_read;
   bit          read_held;
@@ -320,9 +319,10 @@ module xbar_tile_tb;
     end
   end
 
-  // Inputs sharing one ingress link take turns by cell: an input that has
-  // been held off for four cycles must have had a cell since the previous
-  // cell of any other input.
+  // Inputs of the tile that name one middle switch: the first to send a
+  // cell holds the link until its release has passed, and the others wait
+  // with vin_tready low. While the link is held only its holder's releases
+  // reach it, so any release frees it.
   always @(posedge clk) begin
     logic [LINK_WIDTH-1:0] word;
     int                    input_index;
@@ -330,34 +330,33 @@ module xbar_tile_tb;
       word = ingress_out_data[LINK_WIDTH * share_port +: LINK_WIDTH];
       if (word[WORD_VALID]) begin
         if (!share_in_cell) begin
+          if (word[WORD_LAST]) begin
+            share_holder = -1;
+          end
           share_in_cell = !word[WORD_LAST];
           share_first = 1'b1;
         end else begin
           input_index = decode_source(word[31:0]) - local_base();
           if (share_first && input_index >= 0 && input_index < PORTS_PER_TILE) begin
-            for (int other = 0; other < PORTS_PER_TILE; other++) begin
-              if (other != input_index && share_inputs[other] && share_cell[input_index] >= 0
-                  && share_cell[other] < share_cell[input_index] && blocked_history[other] == 4'hf) begin
-                fail($sformatf("ingress_out %0d: two cells of input %0d in a row while input %0d waits",
-                               share_port, input_index, other));
-              end
+            if (share_holder < 0) begin
+              share_holder = input_index;
+            end else if (input_index != share_holder) begin
+              fail($sformatf("ingress_out %0d: a cell of input %0d while input %0d holds the link",
+                             share_port, input_index, share_holder));
             end
-            share_count++;
-            share_cell[input_index] = share_count;
           end
           share_first = 1'b0;
           share_in_cell = !word[WORD_LAST];
         end
       end
+      for (int n = 0; n < PORTS_PER_TILE; n++) begin
+        if (share_inputs[n] && n != share_holder && vin_tvalid[n] && !vin_tready[n]) begin
+          share_waits[n]++;
+        end
+      end
     end else begin
       share_in_cell = 1'b0;
-      share_count = 0;
-      for (int i = 0; i < PORTS_PER_TILE; i++) begin
-        share_cell[i] = -1;
-      end
-    end
-    for (int n = 0; n < PORTS_PER_TILE; n++) begin
-      blocked_history[n] <= {blocked_history[n][2:0], vin_tvalid[n] && !vin_tready[n]};
+      share_holder = -1;
     end
     for (int p = 0; p < REMOTE_LINKS; p++) begin
       if (checking && egress_first[p] < 0 && egress_in_data[LINK_WIDTH * p + WORD_VALID]) begin
@@ -876,8 +875,38 @@ module xbar_tile_tb;
     end
   endtask
 
+  // Inputs that wait for a link that another input holds take no word once
+  // their FIFOs are full
+  task automatic expect_held_off(logic [3:0] inputs);
+    int s;
+    int earlier[PORTS_PER_TILE];
+    for (int n = 0; n < PORTS_PER_TILE; n++) begin
+      s = local_base() + n;
+      if (inputs[n]) begin
+        wait_accepted(n, version_start[s][version_count[s] - 1]);
+      end
+    end
+    tick(200);
+    for (int n = 0; n < PORTS_PER_TILE; n++) begin
+      earlier[n] = accepted[local_base() + n];
+    end
+    tick(300);
+    for (int n = 0; n < PORTS_PER_TILE; n++) begin
+      if (inputs[n] && (accepted[local_base() + n] != earlier[n] || share_waits[n] == 0)) begin
+        fail($sformatf("input %0d took words while input %0d held its link", n, share_holder));
+      end
+    end
+  endtask
+
   task automatic run_cells();
     int pause;
+    int guard;
+    int holder;
+    int alone_middle[PORTS_PER_TILE];
+    logic [31:0] alone_mask[PORTS_PER_TILE];
+    int order[PORTS_PER_TILE] = '{1, 0, 2, 3};
+    bit moved[PORTS_PER_TILE];
+    logic [3:0] waiting;
 
     setup_local(0, 20, 2, 0);
     setup_local(1, 1, 40, 0);
@@ -895,8 +924,9 @@ module xbar_tile_tb;
 
     begin_bench(30000);
     // Input 2 goes through the own middle switch to tiles 0 and 5 and to
-    // outputs 1 and 2. Inputs 1 and 3 share link (2, 5), which cannot carry
-    // both, so they take turns by cell.
+    // outputs 1 and 2. Inputs 1 and 3 both name middle 5, and input 1
+    // starts first, so it holds link (2, 5) and input 3 waits until input 1
+    // moves away.
     route_write(0, 1'b1, 0, 32'h8001_2004);
     route_take(0, 1'b0);
     route_write(1, 1'b1, 5, 32'h0000_00f0);
@@ -905,10 +935,12 @@ module xbar_tile_tb;
     route_take(2, 1'b0);
     route_write(3, 1'b1, 5, 32'h0f00_0000);
     route_take(3, 1'b0);
-    enable_all_streams();
-    middle_enable = 7'h40;
     share_port = link_of_tile(5);
     share_inputs = 4'b1010;
+    source_enable = 4'b0111;
+    middle_enable = 7'h40;
+    tick(100);
+    source_enable = 4'hf;
     tick(1500);
 
     // Input 0 stops in mid-cell: its newest word stays in the builder
@@ -922,39 +954,66 @@ module xbar_tile_tb;
                      pause - 1, port_next[0][local_base()] - 1, pause - 2));
     end
     source_pause[0] = -1;
-    tick(2500);
+    tick(2000);
+    if (share_holder != 1) begin
+      fail($sformatf("link (2, 5) held by input %0d, but input 1 sent the first cell", share_holder));
+    end
+    expect_held_off(4'b1000);
 
     // Each input alone on a link that has carried nothing yet, so that each
-    // round robin starts from its reset pointer
-    share_port = -1;
-    route_write(0, 1'b1, 4, 32'h0000_3000);
-    route_write(1, 1'b1, 3, 32'h0030_0000);
-    route_write(2, 1'b1, 7, 32'h0c00_0000);
-    route_write(3, 1'b1, 1, 32'h0000_00c0);
+    // round robin starts from its reset pointer. Input 1 goes first, and
+    // its release lets input 3 onto link (2, 5).
+    alone_middle = '{4, 3, 7, 1};
+    alone_mask = '{32'h0000_3000, 32'h0030_0000, 32'h0c00_0000, 32'h0000_00c0};
     for (int n = 0; n < PORTS_PER_TILE; n++) begin
-      wait_mid_frame(n);
-      route_take(n, 1'b0);
+      route_write(n, 1'b1, alone_middle[n], alone_mask[n]);
+    end
+    foreach (order[k]) begin
+      wait_mid_frame(order[k]);
+      route_take(order[k], 1'b0);
     end
     for (int n = 0; n < PORTS_PER_TILE; n++) begin
       wait_applied(n);
     end
     tick(300);
 
-    // All four inputs move to middle 6 and share its link
+    // All four inputs move to middle 6. The first to send there holds its
+    // link, and each holder in turn goes back to its own link, so the link
+    // passes on only at a release.
+    share_port = link_of_tile(6);
+    share_inputs = 4'b1111;
     for (int n = 0; n < PORTS_PER_TILE; n++) begin
       route_write(n, 1'b1, 6, 32'h0000_0f00 << n);
+      moved[n] = 1'b0;
     end
     for (int n = 0; n < PORTS_PER_TILE; n++) begin
       wait_mid_frame(n);
       route_take(n, 1'b0);
     end
-    for (int n = 0; n < PORTS_PER_TILE; n++) begin
-      wait_applied(n);
+    for (int turn = 0; turn < PORTS_PER_TILE - 1; turn++) begin
+      guard = 0;
+      while ((share_holder < 0 || moved[share_holder]) && guard < 3000) begin
+        tick(1);
+        guard++;
+      end
+      if (guard >= 3000) begin
+        fail("bench: no input took link (2, 6)");
+        break;
+      end
+      holder = share_holder;
+      $display("cycle %0d: input %0d holds link (2, 6)", cycle, holder);
+      waiting = 4'h0;
+      for (int n = 0; n < PORTS_PER_TILE; n++) begin
+        waiting[n] = n != holder && !moved[n];
+      end
+      expect_held_off(waiting);
+      route_write(holder, 1'b1, alone_middle[holder], alone_mask[holder]);
+      wait_mid_frame(holder);
+      route_take(holder, 1'b0);
+      wait_applied(holder);
+      moved[holder] = 1'b1;
     end
-    share_port = link_of_tile(6);
-    share_inputs = 4'b1111;
-    tick(1500);
-
+    tick(300);
     share_port = -1;
   endtask
 
@@ -1623,8 +1682,9 @@ module xbar_tile_tb;
     share_inputs = 4'h0;
     read_held = 1'b0;
     last_read = 32'h0;
+    share_holder = -1;
     for (int n = 0; n < PORTS_PER_TILE; n++) begin
-      blocked_history[n] = 4'h0;
+      share_waits[n] = 0;
     end
     for (int p = 0; p < REMOTE_LINKS; p++) begin
       egress_first[p] = -1;

@@ -114,6 +114,8 @@ module xbar_top_tb;
   logic          sampled_rready;
   logic [31:0]   sampled_rdata;
   logic [1:0]    sampled_rresp;
+  logic          sampled_rst_n;
+  logic          sampled_aresetn;
 
   // Values the bench drives, applied to the ports a quarter period after
   // each rising edge of clk. The design's clocks pass through clock-mux
@@ -176,6 +178,8 @@ module xbar_top_tb;
     sampled_rready = axil_rready;
     sampled_rdata = axil_rdata;
     sampled_rresp = axil_rresp;
+    sampled_rst_n = rst_n;
+    sampled_aresetn = aresetn;
   endfunction
 
   // Case
@@ -196,16 +200,19 @@ module xbar_top_tb;
 
   // Run state
 
-  longint cycle;
+  longint cycle = 0;
   bit checking;
   bit core_reset_check;
   bit core_reset_quiet;
   bit axi_reset_check;
+  bit core_pin_check;
+  bit axi_pin_check;
   bit sources_running;
   bit sources_start_request;
   int source_cycle;
   longint start_cycle;
-  bit finished;
+  longint case_begin_cycle;
+  bit finished = 1'b0;
 
   // Sources
 
@@ -244,6 +251,7 @@ module xbar_top_tb;
   bit board_held [OUTPUTS];
   int board_since_release [OUTPUTS];
   int board_resume_frame [OUTPUTS];
+  bit board_fresh [OUTPUTS];
   longint frame_begin [OUTPUTS];
   longint rate_begin [OUTPUTS];
   longint rate_end [OUTPUTS];
@@ -307,14 +315,12 @@ module xbar_top_tb;
     return case_memory[OUTPUT_BASE + OUTPUT_WORDS * o + 4 + SEGMENT_WORDS * k + field];
   endfunction
 
-  function automatic void load_case();
+  function automatic void load_case(string name);
     string path;
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_memory[i] = 32'h0;
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail("no +test= given");
-    end
+    test_name = name;
     path = {"tests/cases/", test_name, ".hex"};
     $readmemh(path, case_memory);
     if (case_memory[0] != CASE_MAGIC) begin
@@ -338,20 +344,21 @@ module xbar_top_tb;
     $display("case %s: %0d commands", test_name, case_memory[1]);
   endfunction
 
-  // Bench state at time zero
+  // Bench state before each case, with both resets asserted
 
-  initial begin
-    cycle = 0;
+  function automatic void clear_case_state();
     checking = 1'b0;
     core_reset_check = 1'b0;
     core_reset_quiet = 1'b0;
     axi_reset_check = 1'b0;
+    core_pin_check = 1'b0;
+    axi_pin_check = 1'b0;
     sources_running = 1'b0;
     sources_start_request = 1'b0;
     source_cycle = 0;
     start_cycle = 0;
-    finished = 1'b0;
-    last_output_cycle = 0;
+    case_begin_cycle = cycle;
+    last_output_cycle = cycle;
     drive_rst_n = 1'b0;
     drive_aresetn = 1'b0;
     drive_axil_awaddr = 32'h0;
@@ -408,8 +415,16 @@ module xbar_top_tb;
       rate_begin[o] = -1;
       rate_end[o] = 0;
       rate_words[o] = 0;
+      board_fresh[o] = 1'b0;
     end
-  end
+    axi_writes = 0;
+    axi_reads = 0;
+    axi_abort = 1'b0;
+    write_aborted = 1'b0;
+    writes_open = 0;
+    reads_open = 0;
+    aligned = 1'b0;
+  endfunction
 
   // Video words
 
@@ -659,6 +674,14 @@ module xbar_top_tb;
     if (user != (line == 0 && word == 0) || last != (word == stream_words[n] - 1)) begin
       fail($sformatf("output %0d: %s carries tuser %0b tlast %0b", o, position(n, frame, line, word), user, last));
     end
+
+    // Every FIFO and link is emptied by a core reset, and vin_tready is low
+    // while it lasts, so an output's first word after it starts a frame.
+    if (board_fresh[o] && (line != 0 || word != 0)) begin
+      fail($sformatf("output %0d: %s is the first word after a core reset, so it entered before the reset ended",
+                     o, position(n, frame, line, word)));
+    end
+    board_fresh[o] = 1'b0;
     next = board_open[o] && n == board_source[o] && frame == board_frame[o]
            && ((line == board_line[o] && word == board_word[o] + 1)
                || (line == board_line[o] + 1 && word == 0 && board_word[o] == stream_words[n] - 1));
@@ -734,6 +757,15 @@ module xbar_top_tb;
 
   // No port takes a transfer while the logic behind it is in reset
   function automatic void check_resets();
+    if (core_pin_check && !sampled_rst_n && (sampled_vin_tready != 0 || sampled_vout_tvalid != 0)) begin
+      fail($sformatf("video ports active at a clk edge with rst_n low: vin_tready %08h vout_tvalid %08h",
+                     sampled_vin_tready, sampled_vout_tvalid));
+    end
+    if (axi_pin_check && !sampled_aresetn
+        && (sampled_awready || sampled_wready || sampled_arready || sampled_bvalid || sampled_rvalid)) begin
+      fail($sformatf("AXI4-Lite slave active at a clk edge with aresetn low: awready %b wready %b arready %b bvalid %b rvalid %b",
+                     sampled_awready, sampled_wready, sampled_arready, sampled_bvalid, sampled_rvalid));
+    end
     if (core_reset_check) begin
       if (sampled_vin_tready != 0 || sampled_vout_tvalid != 0) begin
         fail($sformatf("video ports active in core reset: vin_tready %08h vout_tvalid %08h", sampled_vin_tready,
@@ -751,6 +783,29 @@ module xbar_top_tb;
     end
   endfunction
 
+  // The same ports an eighth of a period after the pin falls, before any
+  // clock edge: a reset pin must quiet them at once, not through its
+  // synchroniser.
+  always @(negedge rst_n) begin
+    if (core_pin_check) begin
+      #(period_ns / 8.0);
+      if (vin_tready !== '0 || vout_tvalid !== '0) begin
+        fail($sformatf("video ports active just after rst_n fell: vin_tready %08h vout_tvalid %08h", vin_tready,
+                       vout_tvalid));
+      end
+    end
+  end
+
+  always @(negedge aresetn) begin
+    if (axi_pin_check) begin
+      #(period_ns / 8.0);
+      if ({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== '0) begin
+        fail($sformatf("AXI4-Lite slave active just after aresetn fell: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+      end
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
     if (checking && !finished) begin
@@ -761,7 +816,7 @@ module xbar_top_tb;
       end
       check_resets();
       step_outputs();
-      if (cycle > longint'(watchdog_cycles)) begin
+      if (cycle - case_begin_cycle > longint'(watchdog_cycles)) begin
         fail("watchdog: the case did not finish in time");
       end
     end
@@ -1023,6 +1078,7 @@ module xbar_top_tb;
     drive_rst_n <= 1'b1;
     repeat (3) @(posedge clk);
     core_reset_check = 1'b0;
+    core_pin_check = 1'b0;
     while (!aclk) begin
       @(posedge clk);
     end
@@ -1033,6 +1089,25 @@ module xbar_top_tb;
         core_reset_quiet = 1'b0;
       end
     join_none
+  endtask
+
+  // A core reset that meets a word held at output o while input n is
+  // ready. From the fall of rst_n the video ports must be quiet at once and
+  // at every clk edge, and no word from before the reset may follow it.
+  task automatic do_core_reset_held(int cycles, int n, int o);
+    int waited;
+    waited = 0;
+    while (!(sampled_vout_tvalid[o] && !sampled_vout_tready[o] && sampled_vin_tready[n])) begin
+      if (waited++ > 64) begin
+        fail($sformatf("no word waits at output %0d with input %0d ready, so the reset would test nothing", o, n));
+      end
+      @(posedge clk);
+    end
+    for (int k = 0; k < OUTPUTS; k++) begin
+      board_fresh[k] = 1'b1;
+    end
+    core_pin_check = 1'b1;
+    do_core_reset(cycles);
   endtask
 
   task automatic do_axi_reset(int cycles);
@@ -1049,6 +1124,98 @@ module xbar_top_tb;
     reads_open = 0;
     axi_abort = 1'b0;
     aligned = 1'b1;
+  endtask
+
+  // An access whose response aresetn meets: the pin falls delay clk cycles
+  // after the handshake, or with delay -1 once the response is up while the
+  // master holds BREADY or RREADY low. From the fall the slave must be quiet
+  // at once and at every clk edge, the response is never given, and the
+  // first access after the reset is served. A write met before its
+  // response may or may not have reached the core.
+  task automatic do_response_in_reset(logic [31:0] address, logic [31:0] data, logic [31:0] old, bit is_read,
+                                      int delay);
+    bit address_done;
+    bit data_done;
+    int waited;
+    logic [31:0] read_data;
+    logic [1:0] response;
+    string kind;
+    kind = "write";
+    if (is_read) begin
+      kind = "read";
+    end
+    access_edge();
+    address_done = 1'b0;
+    data_done = is_read;
+    if (is_read) begin
+      drive_axil_araddr <= address;
+      drive_axil_arvalid <= 1'b1;
+      drive_axil_rready <= 1'b0;
+    end else begin
+      drive_axil_awaddr <= address;
+      drive_axil_awvalid <= 1'b1;
+      drive_axil_wdata <= data;
+      drive_axil_wstrb <= 4'hF;
+      drive_axil_wvalid <= 1'b1;
+      drive_axil_bready <= 1'b0;
+    end
+    while (!(address_done && data_done)) begin
+      @(posedge aclk);
+      if (!address_done && (is_read ? sampled_arvalid && sampled_arready : sampled_awvalid && sampled_awready)) begin
+        address_done = 1'b1;
+        drive_axil_awvalid <= 1'b0;
+        drive_axil_arvalid <= 1'b0;
+      end
+      if (!data_done && sampled_wvalid && sampled_wready) begin
+        data_done = 1'b1;
+        drive_axil_wvalid <= 1'b0;
+      end
+    end
+
+    // Fall of aresetn, a quarter period after a clk edge
+    if (delay < 0) begin
+      waited = 0;
+      do begin
+        @(posedge aclk);
+        if (waited++ > 32) begin
+          fail($sformatf("%s of %08h gave no response", kind, address));
+        end
+      end while (!(is_read ? sampled_rvalid : sampled_bvalid));
+    end else begin
+      repeat (delay) @(posedge clk);
+    end
+    axi_pin_check = 1'b1;
+    drive_aresetn <= 1'b0;
+    @(posedge aclk);
+    axi_reset_check = 1'b1;
+    repeat (5) @(posedge aclk);
+    drive_aresetn <= 1'b1;
+    repeat (3) @(posedge aclk);
+    axi_reset_check = 1'b0;
+    axi_pin_check = 1'b0;
+    writes_open = 0;
+    reads_open = 0;
+
+    // The first access after the reset, at once
+    axil_read(address, 0, read_data, response);
+    if (response != RESP_OKAY) begin
+      fail($sformatf("read %08h right after aresetn answered %0d", address, response));
+    end
+    if (is_read && read_data != old) begin
+      fail($sformatf("read %08h right after aresetn gave %08h, expected %08h", address, read_data, old));
+    end
+    if (!is_read && delay < 0 && read_data != data) begin
+      fail($sformatf("read %08h right after aresetn gave %08h; the write of %08h had been answered", address,
+                     read_data, data));
+    end
+    if (!is_read && read_data != data && read_data != old) begin
+      fail($sformatf("read %08h right after aresetn gave %08h, expected %08h or %08h", address, read_data, old, data));
+    end
+    if (delay < 0) begin
+      $display("%s met by aresetn with its response up: read back %08h", kind, read_data);
+    end else begin
+      $display("%s met by aresetn %0d cycles after its handshake: read back %08h", kind, delay, read_data);
+    end
   endtask
 
   // A write that a reset meets on its way: rst_n answers it with SLVERR
@@ -1168,7 +1335,6 @@ module xbar_top_tb;
       $display("FIGURE traffic_start_ns %.1f", real'(start_cycle) * period_ns);
       $display("FIGURE traffic_end_ns %.1f", real'(last_output_cycle) * period_ns);
     end
-    $display("FIGURE cycles %0d", cycle);
     for (int o = 0; o < OUTPUTS; o++) begin
       if (board_gaps[o] != 0) begin
         $display("output %0d dropped frames %0d times while held", o, board_gaps[o]);
@@ -1259,19 +1425,13 @@ module xbar_top_tb;
     scan_en = 1'b0;
   endtask
 
-  initial begin
+  // One case, from both resets to its end
+  task automatic run_case(string name);
     int op;
     int count;
     int flags;
-    axi_writes = 0;
-    axi_reads = 0;
-    axi_abort = 1'b0;
-    write_aborted = 1'b0;
-    writes_open = 0;
-    reads_open = 0;
-    aligned = 1'b0;
-    verbose = $test$plusargs("verbose");
-    load_case();
+    clear_case_state();
+    load_case(name);
 
     // Both domains from reset
     repeat (8) @(posedge clk);
@@ -1301,31 +1461,61 @@ module xbar_top_tb;
         OP_POLL: do_poll(command_a, command_b, command_c);
         OP_START: sources_start_request = 1'b1;
         OP_READY: set_ready(int'(command_a), int'(command_b));
-        OP_CORE_RESET: do_core_reset(int'(command_a));
+        OP_CORE_RESET: begin
+          if (flags[0]) begin
+            do_core_reset_held(int'(command_a), int'(command_b), int'(command_c));
+          end else begin
+            do_core_reset(int'(command_a));
+          end
+        end
         OP_AXI_RESET: do_axi_reset(int'(command_a));
         OP_WRITE_READ: do_write_read(command_a, command_b, command_c, int'(signed'(8'(flags))));
         OP_MARK_TAKE: do_mark_take(command_a, int'(command_b));
         OP_WRITE_IN_RESET: do_write_in_reset(command_a, command_b, int'(command_c), flags);
+        OP_RESPONSE_IN_RESET: do_response_in_reset(command_a, command_b, command_c, flags[0], int'(flags[7:4]) - 1);
         OP_LABEL: $display("cycle %0d: step %0d", cycle, k);
         OP_END: begin
           finish_case();
           if ((case_flags & FLAG_SCAN) != 0) begin
             scan_check();
+            clocks_on = 1'b1;
           end
           $display("%0d writes, %0d reads, %0d cycles", axi_writes, axi_reads, cycle);
           if (!finished) begin
-            $display("BENCH PASS");
+            $display("case %s passed", name);
           end
-          finished = 1'b1;
-          $finish;
-          break;
+          return;
         end
         default: fail($sformatf("unknown command %0d at step %0d", op, k));
       endcase
     end
-    if (!finished) begin
-      fail("case has no end");
+    fail("case has no end");
+  endtask
+
+  // A run names one case or several, separated by commas, each run from
+  // reset in turn
+  initial begin
+    string cases;
+    string name;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", cases)) begin
+      fail("no +test= given");
     end
+    name = "";
+    for (int i = 0; i <= cases.len(); i++) begin
+      if (i == cases.len() || cases[i] == ",") begin
+        run_case(name);
+        name = "";
+      end else begin
+        name = {name, cases.substr(i, i)};
+      end
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (!finished) begin
+      $display("BENCH PASS");
+    end
+    finished = 1'b1;
+    $finish;
   end
 
 endmodule
