@@ -71,6 +71,7 @@ proc eco_parasitics { } {
 # Misses at every corner: setup and hold endpoints, and slew and
 # capacitance violations. Fanout is left to sign-off, because
 # sta::max_fanout_violation_count crashes in this build (CheckFanouts).
+# Hold misses at ports count apart, since no cell in the block can mend them
 proc eco_misses { when } {
   set counts { max 0 min 0 }
   foreach corner $::env(CORNERS) {
@@ -79,14 +80,18 @@ proc eco_misses { when } {
         -group_path_count 100000 -endpoint_path_count 1]
       set worst 0.0
       set total 0.0
+      set at_ports 0
       foreach end $ends {
         set slack [get_property $end slack]
         set worst [expr { min($worst, $slack) }]
         set total [expr { $total + $slack }]
+        if { [get_property [get_property $end endpoint] is_port] } {
+          incr at_ports
+        }
       }
-      utl::report [format "ECO %s, %s %s: %d endpoints, worst %.1f ps, total %.1f ps" \
-        $when $corner [dict get { max setup min hold } $delay] [llength $ends] $worst $total]
-      dict incr counts $delay [llength $ends]
+      utl::report [format "ECO %s, %s %s: %d endpoints, worst %.1f ps, total %.1f ps, %d at ports" \
+        $when $corner [dict get { max setup min hold } $delay] [llength $ends] $worst $total $at_ports]
+      dict incr counts $delay [expr { $delay eq "max" ? [llength $ends] : [llength $ends] - $at_ports }]
     }
   }
   set slew [sta::max_slew_violation_count]
@@ -108,8 +113,11 @@ set hold_before Inf
 # an hour at 4 threads for the tile.
 #
 # Another round follows while setup, slew or capacitance misses remain, or
-# while the last round took hold misses down. Hold misses that no cell can
-# mend (at ports, or with no setup slack to spare) are left to sign-off.
+# while the last round took hold misses away from the ports down. Hold misses
+# that no cell can mend (at ports, or with no setup slack to spare) are left
+# to sign-off: on the tile, a second round started for one port's miss
+# alone stopped in repair_design with RSZ-0074 (a route tree that reached one
+# of four sinks).
 set round 0
 while { $round < $::env(ECO_ROUNDS) && ($setup_misses + $electrical_misses > 0
         || ($hold_misses > 0 && $hold_misses < $hold_before)) } {
