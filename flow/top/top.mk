@@ -10,8 +10,9 @@ TOP_WORK := build/xbar_top
 # with its own results and stamps, and can read a tile variant's views
 # (TOP_TILE_VARIANT=name)
 TOP_VARIANT ?= base
-# Runs repeat exactly at a fixed thread count
-TOP_THREADS ?= 8
+# Runs repeat exactly at a fixed thread count. The top runs alone on most of
+# the machine's 15 cores, beside at most the tile's sign-off.
+TOP_THREADS ?= 12
 TOP_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_VARIANT)
 TOP_STAMPS := $(TOP_WORK)/stamps$(if $(filter base,$(TOP_VARIANT)),,/$(TOP_VARIANT))
 TOP_SDC ?= constraints/xbar_top.flow.sdc
