@@ -115,9 +115,7 @@ set hold_before Inf
 # Another round follows while setup, slew or capacitance misses remain, or
 # while the last round took hold misses away from the ports down. Hold misses
 # that no cell can mend (at ports, or with no setup slack to spare) are left
-# to sign-off: on the tile, a second round started for one port's miss
-# alone stopped in repair_design with RSZ-0074 (a route tree that reached one
-# of four sinks).
+# to sign-off.
 set round 0
 while { $round < $::env(ECO_ROUNDS) && ($setup_misses + $electrical_misses > 0
         || ($hold_misses > 0 && $hold_misses < $hold_before)) } {
@@ -138,8 +136,13 @@ while { $round < $::env(ECO_ROUNDS) && ($setup_misses + $electrical_misses > 0
     source $::env(ECO_PRE_REPAIR_TCL)
   }
 
-  # Slew, capacitance and setup
-  repair_design -verbose
+  # Slew, capacitance and setup, in later rounds only where they miss. On
+  # the tile a second round started for hold alone stopped in repair_design
+  # with RSZ-0074 (a route tree that reached one of four sinks), with no slew
+  # or capacitance miss to repair.
+  if { $round == 1 || $electrical_misses > 0 } {
+    repair_design -verbose
+  }
   #
   # Buffer removal stays off. On a routed database the resizer builds each
   # net's tree from its routes, and removing a buffer joins two nets whose
@@ -148,7 +151,9 @@ while { $round < $::env(ECO_ROUNDS) && ($setup_misses + $electrical_misses > 0
   # two sinks, on a net driving a placement buffer), with or without the
   # routing guides kept in the database and after a full global route.
   # Without buffer removal the same repair went on.
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  if { $round == 1 || $setup_misses > 0 } {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  }
 
   # Every cell that the repair left alone is locked, so that legalization
   # moves only the new and resized cells and their neighbours keep their wires
