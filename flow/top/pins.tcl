@@ -46,20 +46,38 @@ proc place_port { name layer_name edge position } {
 
 # Video
 #
-# Each video port goes straight to its tile's pin (ports of input or output n
-# belong to tile n/4), and its pin sits on the die edge that the tile's video
-# edge faces, at the same x, so the port buffer and its wire stay in the
-# strip. Row 0 tiles (R0) face the bottom edge, row 1 tiles (MX) the top.
+# Each video port goes to its tile's pin (ports of input or output n belong
+# to tile n/4), straight or through its reset gate (vin_tvalid, vin_tready,
+# vout_tvalid, vout_tready), and its pin sits on the die edge that the tile's
+# video edge faces, at the same x, so the port buffer and its wire stay in
+# the strip. Row 0 tiles (R0) face the bottom edge, row 1 tiles (MX) the top.
+proc video_tile_pins { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock]
+         && [regexp {^v(in|out)_t} [[$iterm getMTerm] getName]] } {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 set video_count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { ![regexp {^v(in|out)_t(data|user|last|valid|ready)\[} $name] } {
     continue
   }
-  set tile_pins {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      lappend tile_pins $iterm
+  set net [$bterm getNet]
+  set tile_pins [video_tile_pins $net]
+  if { [llength $tile_pins] == 0 } {
+    foreach iterm [$net getITerms] {
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if { $other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] eq "SIGNAL" } {
+          lappend tile_pins {*}[video_tile_pins $other_net]
+        }
+      }
     }
   }
   if { [llength $tile_pins] != 1 } {
