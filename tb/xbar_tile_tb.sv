@@ -1015,6 +1015,43 @@ module xbar_tile_tb;
     end
     tick(300);
     share_port = -1;
+    tick(1);
+
+    // Inputs 0 and 2 move to middle 1, whose link is idle since input 3
+    // left it. Input 0 goes first, and each of its 20-word lines makes three
+    // cells, so input 2 has a header ready at many of the holder's cell ends
+    // in mid-frame. The link must stay with input 0 until its release.
+    share_port = link_of_tile(1);
+    share_inputs = 4'b0101;
+    share_waits[2] = 0;
+    route_write(0, 1'b1, 1, 32'h0003_0000);
+    wait_mid_frame(0);
+    route_take(0, 1'b0);
+    wait_applied(0);
+    if (share_holder != 0) begin
+      fail($sformatf("link (2, 1) held by input %0d, but input 0 sent the first cell", share_holder));
+    end
+    route_write(2, 1'b1, 1, 32'h00c0_0000);
+    wait_mid_frame(2);
+    route_take(2, 1'b0);
+    expect_held_off(4'b0100);
+
+    // Input 0 goes back to middle 4, and its release lets input 2 on
+    route_write(0, 1'b1, alone_middle[0], alone_mask[0]);
+    wait_mid_frame(0);
+    route_take(0, 1'b0);
+    wait_applied(0);
+    guard = 0;
+    while (share_holder != 2 && guard < 3000) begin
+      tick(1);
+      guard++;
+    end
+    if (guard >= 3000) begin
+      fail("bench: input 2 never took link (2, 1) after the release of input 0");
+    end
+    wait_applied(2);
+    tick(300);
+    share_port = -1;
   endtask
 
   task automatic run_takes();
