@@ -243,11 +243,12 @@ video, in and out           func   ``clk_core``  400 / 0 ps        +54.9 / +15.3
 ``scan_in``, ``scan_out``   shift  ``clk_scan``  2.0 / 0 ns        +1,740.6 / +28.4 ps at FF
 ``rst_n``                   both   none          1.0 ns max        met
 ``aresetn``                 both   none          2.0 ns max        met
-``scan_en``                 both   none          constant          not timed
+``scan_en``                 shift  ``clk_scan``  2.0 / 0 ns        see Open items
 ==========================  =====  ============  ================  =============================
 
 The video group holds ``vin_*`` and ``vout_*`` in both directions. The
-resets are bounded to the first synchroniser stage with hold cut. The scan
+resets are bounded to the first synchroniser stage, and through the port
+gates to the ports less the ports' output budget, with hold cut. The scan
 ports are cut in func and the video and AXI4-Lite ports in shift, since no
 register captures them in that mode. The slack is from ``make reports`` on
 ``base_eco_vt``, read on the tile's views; those views are late for hold at
@@ -314,12 +315,19 @@ The shift protocol has four steps:
 The six clock muxes are AND-OR gates from the kit and are not glitch free. A
 clock stopped high would put an edge on a mux output when ``scan_en``
 changes, so all three clocks must be low. ``scan_en`` also drives the scan
-enable of each flop and the test enable of each clock gate, and it is not
-timed against any clock. ``make reports`` gives its arrival at its loads,
+enable of each flop and the test enable of each clock gate. In mode shift
+it is timed from 2.0 ns after the scan clock's mean arrival against the
+next edge of every phase, which is the first shift edge, and flat timing's
+capture case times it against the capture edge of ``clk`` (``make
+flat-timing``). So every load must be reached within the 3.0 ns that the
+protocol leaves to the block. The tile takes it 4.3 ns after its clock
+edge. Hold is checked against the edge one period before the change, as the
+protocol gives no edge after it within the period. ``make reports`` gives
+its arrival at its loads,
 flat across the hierarchy on sign-off's netlists and parasitics, with the
 pin driven by a BUFx2 (``scripts/reports/scan_en.tcl``, reports
 ``build/reports/xbar_top/scan_en.SS.rpt`` and at TT and FF). On
-``base_eco_vt``, in ps from the pin:
+``base_eco_vt`` of release 1.0, in ps from the pin:
 
 ===================================  ======  ======  ======
 last load reached                    SS      TT      FF
@@ -475,6 +483,12 @@ linked tiles' skew 97.0 ps against 100). The project's list of open items
 - The skew between linked tiles has 3.0 ps to spare at SS. Each ECO round
   routes the clock trunk again and moves the tile clock pins, so a further
   ECO on the block needs the skew check again (``make check-targets-top``).
-- ``scan_en`` is not timed. It reaches its last load 2.71 ns after the pin
-  at SS, inside the time that the interface specification (Scan) leaves to
-  the block around its change.
+- The figures of these notes are those of release 1.0 (``base_eco_vt``,
+  tag ``v1.0``). The RTL since then holds a shared ingress link for one
+  input until its release, closes the ready and valid ports with their reset
+  pins (design review B1 and B2), and the constraints time ``scan_en``. The
+  layout of the present RTL is not yet signed off at the top, so the slack
+  of ``scan_en`` at the top and the new port gates' paths from the reset
+  pins are not yet known. On release 1.0's layout ``scan_en`` reached its
+  last load 2.71 ns after the pin at SS, within the 3.0 ns that the
+  protocol leaves to the block.

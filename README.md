@@ -14,32 +14,56 @@ The routed tile (143.10 x 71.55 um, tile-route-3, the ECO's base), as drawn by t
 final report: the link pins along the spine edge at the top, the video pins
 along the bottom edge, configuration, scan and reset on the left edge.
 
-## Status: release 1.0
+## Status: mends after release 1.0, new layout in progress
 
-Release 1.0 (tag `v1.0`, `doc/releases.rst`) is the build made from an
-empty build folder in a fresh clone with `make signoff
-SIGNOFF_FLAGS=--release` (both levels to GDS, `signoff run --release` at
-each level, flat timing in both modes at SS and FF, and `make own-checks`),
-at `fff29de` and later commits that change no stage input (run record
-"Release 1.0 build"). It ended with `signoff: every part passed`:
-`SIGNOFF PASS xbar_tile: 28 passed` and `SIGNOFF PASS xbar_top: 30
-passed` with the release bars, every flat case and every own check met.
-Every figure in the table equals the one of the runs that first signed the
-block off (`runs/runs.rst`): the tile's from its flow at `3857fbc`, the
-top's from its flow at `834cb05`, and all of them again in the release
-build. `signoff/pending` is empty.
+Release 1.0 (tag `v1.0`, commit `51e0137`, `doc/releases.rst`) was built
+from an empty build folder with `make signoff SIGNOFF_FLAGS=--release`
+and ended with `SIGNOFF PASS` at both levels, flat timing and every own
+check met (run record "Release 1.0 build"). The table below gives its
+figures.
 
-- **Closed:** every target below, at both levels and in both modes. CI
-  (`make ci`) passed in a clean clone on `fff29de` (`ci: 6 passed, 0
-  failed`).
-- **Hand-off:** `make handoff` in the release build wrote every view of
-  both levels and read them back (`HANDOFF READBACK PASS` at both levels).
-- **Open:** `make reports` and `make ir-reports` of the release build had
-  not ended when this was written; on the same databases in the build of
-  record every report was written. Known weaknesses, in the integration notes (Open items): the
-  Liberty views are about 12 ps late for hold on the block's outputs,
-  linked tiles' skew has 3.0 ps to spare, and `scan_en` is untimed
-  (2.71 ns to its last load at SS).
+Since then the RTL holds a shared ingress link for one input until its
+release (`f35cbb6`), the ready and valid ports close with their reset pins
+(`9d8859c`), and the constraints time `scan_en` against its scan-port
+budget at both levels (`66b2eb3`); design review rows B1 and B2 name the
+tests. The hold-buffer check counts every inserted hold cell (`d386804`).
+These need a new layout, which is not yet signed off:
+
+- **Closed at the present commit:** the RTL, benches, coverage and mutants
+  of both levels (top 17 of 17 bench items, coverage 100%, mutants pass;
+  tile 12 of 12), the early sign-off of both levels' constraints, and CI
+  (`make ci`, `ci: 6 passed, 0 failed` on `c8fe426`).
+- **Open:** the layout of the present RTL. See "New layout" below for how
+  far it got and with which figures.
+- **Open:** the top's hold-buffer share counted by the corrected rule. The
+  2.92% of release 1.0 left out the 226 cells of its ECO's hold lists
+  (`hold_listed`); their kit areas put the share near 3.2 to 3.4%, under
+  the 8% target, but release 1.0's database is not on this machine and the
+  check has not been run again on it.
+- Known weaknesses, in the integration notes (Open items): the Liberty
+  views are about 12 ps late for hold on the block's outputs, and linked
+  tiles' skew has 3.0 ps to spare on release 1.0's layout.
+- The lists of release 1.0's top ECO that name its netlist's instances
+  (moves and most swaps) stay in `flow/top/release-1.0/` and run at `v1.0`;
+  no target of the present flow reads them.
+
+### New layout
+
+Built at `23f7091` and `4a53868` (the tile's ECO fix and the top's pin
+rule), all stages from synthesis, tile at 8 threads and top at 12. The tile
+(`base_eco`) signed off with `--release` ends `SIGNOFF FAIL xbar_tile: 26
+passed; failed: slack, record`: setup -18.7 ps in mode shift at SS, from
+`scan_en` into 28 clock gates' test enables (0.50 ns inside the tile after
+its 4.3 ns share, with 100 ps of setup at the gate), and the record check
+lacks the new figure `multicycles`; hold +4.7 ps, bench, coverage,
+mutants, gatesim, equivalence, crossings, DRC, LVS and IR pass. Its
+floorplan rules, scan simulation and four-state check pass. The top reached
+`base_eco_vt`; its ECO's own view still read 21 setup misses down to
+-54.0 ps at SS, and it has not been signed off. Next: give the tile's flow
+constraints `scan_en`'s shift budget so that its tree is repaired, time
+`scan_en` in the top's flow, and close the top's setup.
+
+### Release 1.0's figures
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,22 +78,25 @@ build. `signoff/pending` is empty.
 | skew | 80 ps in a tile, 100 ps between linked tiles' port registers | tile 49.4 ps; linked tiles' port registers 97.0 ps | as above |
 | stagger | phases 1.25, 2.5, 3.75 ns at SS | 1.240, 2.472, 3.713 ns; joins met at SS, TT and FF | `make check-stagger` on top `base_eco_vt` |
 | IR drop | 2% per rail at sign-off; 3% at 1.25x the heavier load with the tile's share; tile 0.5% at 1.25x | tile 0.43% (VDD) and 0.41% (VSS) at 1.25x func; top sign-off 1.11% and 1.19%; 1.50% and 1.67% at 1.25x func fed at the bumps, 1.93% and 2.08% with the tile's share | `make check-targets-tile`; top `base_eco_vt` sign-off and `make check-targets-top` |
-| hold buffers | under 8% of cell area | tile 4.78%; top 2.92% | as above |
+| hold buffers | under 8% of cell area | tile 4.78%; top 2.92% without the 226 listed hold cells (not counted then; see Open above) | as above |
 | SLVT | at most 25% of cells | tile 7.32%; top 1.94% | as above |
 
-Every target is met; `signoff/pending` is empty.
+Every target was met on release 1.0's layout; `signoff/pending` is empty.
 
 ## RTL freeze
 
 The RTL is frozen at commit `33936a0`: later RTL changes need a reason from
-a report, a review or a failing test. Three have been made since. Two touch
+a report, a review or a failing test. Five have been made since. Two touch
 only the assertions, for the top's gatesim (`runs/09-top-signoff.rst`): the
 tiles' checks start after a reset of the three cycles that the interface
 specification asks (`09ee294`), and stop during a scan shift (`fc41815`).
 The third sets the stagger's lines to 80 stages from their routed stage
-delay (`5fa91b3`). The tile outline (143.10 x 71.55 um) is fixed in the
-floorplan, and the die (620.84 x 261.63 um) follows from it; both stand in
-the limits as goals.
+delay (`5fa91b3`). The fourth and fifth mend faults of release 1.0, each
+with a test that failed before it (design review B1 and B2): a shared
+ingress link is held for one input until its release (`f35cbb6`), and the
+ready and valid ports close with their reset pins (`9d8859c`). The tile
+outline (143.10 x 71.55 um) is fixed in the floorplan, and the die (620.84
+x 261.63 um) follows from it; both stand in the limits as goals.
 
 ## Layout of the repository
 
@@ -108,8 +135,8 @@ present.
 | `make activity-tile`, `make activity-top` | switching activity of the functional workload and of random scan fill on the final netlists, for the power and IR targets |
 | `make check-targets-selftest`, `make *-broken` | each own check on a bad input, where it must fail |
 
-`TILE_THREADS` and `TOP_THREADS` (8 by default) set each level's thread
-count. The top's placement repeats exactly and came out the same at one
+`TILE_THREADS` (8 by default) and `TOP_THREADS` (12) set each level's
+thread count; release 1.0 ran both at 8. The top's placement repeats exactly and came out the same at one
 and at four threads (`runs/13-tile-tree.rst`); the later stages were not
 repeated. The thread count is among every stage's inputs, so a make with
 another count builds the level again from synthesis. `build/` may be a
