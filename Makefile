@@ -96,7 +96,7 @@ $(FLAT_OUT)/%.log: FORCE
 
 # The project's own checks on the final databases and netlists
 OWN_CHECKS := check-floorplan-tile check-floorplan-top check-targets-tile check-targets-top \
-  four-state-tile four-state-top scan-sim-tile scan-sim-top check-stagger
+  four-state-tile four-state-top scan-sim-tile scan-sim-top check-stagger check-scan-en-share
 
 own-checks:
 	@failed=""; \

@@ -39,14 +39,16 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out]
 # scan_en
 # scan_en changes only while every clock is stopped, at least one shift
 # period after the last edge and one before the next (interface
-# specification, Scan). The top's repeater chain runs along the die, so with
-# its 2.0 ns outside the die scan_en reaches the farthest tile's pin up to
-# 4.3 ns after the tile's clock edge in either mode, and the tile keeps what
-# is left of the shift period. The top's flat timing reads the real arrivals. Setup is checked against
-# the next edge, and hold against the edge one period before the change,
-# since no edge of the same period follows it. The scan benches assert the
-# protocol.
-set scan_en_share 4300
+# specification, Scan). Its share here is what the top leaves of the shift
+# period after its 2.0 ns outside the die and its route to the tile's pin,
+# counted from the tile's registers' clock edge; the edge out of shift,
+# before the capture edge of clk, gives the farthest tile the least, since
+# the tiles on later scan phases gain a quarter period a step on the edge
+# into shift. make check-scan-en-share reads the top's arrival at every
+# tile's pin against this share. Setup is checked against the next edge,
+# and hold against the edge one period before the change, since no edge of
+# the same period follows it. The scan benches assert the protocol.
+set scan_en_share 3500
 set_input_delay {*}$scan -max $scan_en_share [get_ports scan_en]
 set_input_delay {*}$scan -min 0 [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]

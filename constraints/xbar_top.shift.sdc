@@ -79,15 +79,16 @@ set_false_path -to $functional_outputs
 
 # Tiles on phases 1 to 3
 # The spine, configuration and reset registers of the top run on phase 0, as
-# do tiles 0 and 5. A functional path between them and a tile on a later phase
-# is timed across the phase offset, with hold misses of up to 3.75 ns at SS that
+# do tiles 0 and 5. A functional path between them and a tile on a later phase,
+# the reset gates' paths into vin_tvalid and vout_tready among them, is timed
+# across the phase offset, with hold misses of up to 3.75 ns at SS that
 # no buffering can fix. It carries nothing in shift, for the reason above, so
 # it is cut at the tile's functional pins. The scan joins between the same
 # tiles stay timed.
 set late_inputs {}
 set late_outputs {}
 foreach tile {u_tile2 u_tile7 u_tile4 u_tile1 u_tile6 u_tile3} {
-  foreach pin {ingress_out_credit middle_in_data middle_out_credit egress_in_data rst_n cfg_sel cfg_write cfg_addr cfg_wdata cfg_take cfg_force} {
+  foreach pin {ingress_out_credit middle_in_data middle_out_credit egress_in_data rst_n vin_tvalid vout_tready cfg_sel cfg_write cfg_addr cfg_wdata cfg_take cfg_force} {
     lappend late_inputs $tile/$pin*
   }
   foreach pin {ingress_out_data middle_in_credit middle_out_data egress_in_credit cfg_rdata} {

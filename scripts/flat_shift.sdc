@@ -9,7 +9,7 @@
 # shift constraints' own.
 set late_inputs {}
 foreach tile {u_tile2 u_tile7 u_tile4 u_tile1 u_tile6 u_tile3} {
-  foreach pin {ingress_out_credit middle_in_data middle_out_credit egress_in_data rst_n cfg_sel cfg_write cfg_addr cfg_wdata cfg_take cfg_force} {
+  foreach pin {ingress_out_credit middle_in_data middle_out_credit egress_in_data rst_n vin_tvalid vout_tready cfg_sel cfg_write cfg_addr cfg_wdata cfg_take cfg_force} {
     lappend late_inputs $tile/$pin*
   }
 }

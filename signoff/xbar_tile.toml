@@ -83,11 +83,12 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 
 # scan_en's 2.0 ns outside the die and the top's route to the tile pin, from
-# the tile clock's edge in either mode (constraints/xbar_tile.shift.sdc)
+# the tile registers' clock edge (constraints/xbar_tile.shift.sdc; make
+# check-scan-en-share reads the top's arrival against it)
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "*"

@@ -154,7 +154,7 @@ check-targets-top: $(filter %.saif %.saif.gz %.vcd %.vcd.gz,$(TARGETS_TOP_FUNC_A
 # limits drop to 0.01%. Each part reads the results of its level's check.
 TARGETS_SELFTEST_OUT := $(TARGETS_OUT)/selftest
 
-check-targets-selftest: check-targets-selftest-tile check-targets-selftest-top
+check-targets-selftest: check-targets-selftest-tile check-targets-selftest-top check-scan-en-share-selftest
 
 check-targets-selftest-tile: $(filter %.saif %.saif.gz %.vcd %.vcd.gz,$(TARGETS_TILE_FUNC_ACTIVITY))
 	@test -r $(TARGETS_TILE_OUT)/cells.log || { echo "FAIL setup: make check-targets-tile first"; exit 1; }
@@ -229,3 +229,30 @@ check-stagger:
 	  CORNER=FF LIBERTY='$(call targets_liberty,FF) $(STAGGER_TILE_DIR)/xbar_tile_fast.lib' $(STAGGER_SETTINGS)) \
 	if [ $$failed -ne 0 ]; then echo "check-stagger: FAIL ($$failed of 3 corners)"; exit 1; fi; \
 	echo "check-stagger: PASS"
+
+# scan_en's share at the tile
+#
+# The tile's shift constraints give scan_en a share of the shift period
+# (scan_en_share); the top's arrival at every tile's pin, counted from that
+# tile's registers' clock edge, must fit it at the edge out of shift
+# (scan_en_share.tcl, which says why the edge into shift is not computed).
+# SS, with the tile's slow view.
+SHARE_OUT ?= $(TARGETS_OUT)/scan_en_share
+SHARE_SETTINGS = LIBERTY='$(TARGETS_SS_LIBERTY) $(TOP_TILE_DIR)/xbar_tile_slow.lib' \
+  ODB=$(TARGETS_TOP_ODB) SPEF=$(TARGETS_TOP_SPEF) TILE_SDC=$(TARGETS_TILE_SHIFT_SDC) \
+  LATENCY=$(TOP_TILE_DIR)/xbar_tile_latency.txt SDC=$(TARGETS_TOP_FUNC_SDC) CAPTURE_SDC=scripts/flat_capture.sdc
+
+.PHONY: check-scan-en-share check-scan-en-share-selftest
+
+check-scan-en-share:
+	@rm -rf $(SHARE_OUT); failed=0; \
+	$(call targets_run,scan_en_share.tcl,$(SHARE_OUT)/capture.log,$(SHARE_SETTINGS)) \
+	if [ $$failed -ne 0 ]; then echo "check-scan-en-share: FAIL"; exit 1; fi; \
+	echo "check-scan-en-share: PASS"
+
+# A share of 1 ns, which the top's arrival exceeds, must fail
+check-scan-en-share-selftest:
+	@failed=0; \
+	$(call targets_expect_failure,scan_en_share.tcl,$(SHARE_OUT)/selftest.log, \
+	  $(SHARE_SETTINGS) SHARE_PS=1000,scan_en share) \
+	exit $$failed

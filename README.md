@@ -126,7 +126,7 @@ present.
 |---|---|
 | `make ci` | the test command: RTL, benches, coverage and mutants of both levels, the tile through placement with its early sign-off and the floorplan and scan rules, and the top's early sign-off on its synthesized netlist |
 | `make signoff` | both levels to GDS, the tile's views, sign-off of each level, flat timing in both modes at SS and FF, and `make own-checks` |
-| `make own-checks` | floorplan rules, target scripts, four-state and scan simulations and the stagger check, on the final databases |
+| `make own-checks` | floorplan rules, target scripts, four-state and scan simulations, the stagger check and scan_en's arrival at the tiles against their share, on the final databases |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its views for each corner; `TILE_VARIANT=name` builds a trial in a flow variant of its own |
 | `make top-route`, `make top-final` | the top to routing and to GDS on the routed tile's views; `TOP_VARIANT` and `TOP_TILE_VARIANT` select variants |
 | `make tile-eco`, `make top-eco`, `make top-eco2`, `make top-eco-swap` | the ECO stage on a routed database, into a variant of its own (`TILE_ECO_FROM`, `TILE_ECO_VARIANT`); the top's second round starts from the first's result; `top-eco-swap` gives the first round's result the listed threshold-voltage swaps (`flow/top/eco_swaps.txt`, variant `base_eco_vt`). Sign-off, the own checks, the reports and the hand-off read the tile's ECO result (`TILE_FINAL`: `base_eco`) and the top's swapped one (`TOP_FINAL`: `base_eco_vt`) |
