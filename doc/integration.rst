@@ -320,8 +320,12 @@ it is timed from 2.0 ns after the scan clock's mean arrival against the
 next edge of every phase, which is the first shift edge, and flat timing's
 capture case times it against the capture edge of ``clk`` (``make
 flat-timing``). So every load must be reached within the 3.0 ns that the
-protocol leaves to the block. The tile takes it 4.3 ns after its clock
-edge. Hold is checked against the edge one period before the change, as the
+protocol leaves to the block. The tile is signed off with ``scan_en``
+arriving 3.5 ns after its registers' clock edge, and ``make
+check-scan-en-share`` reads the top's arrival at every tile's pin against
+that share at the edge out of shift. The top's ECO gives the tiles' pins a
+branch of their own from the port (``flow/top/eco_trees.tcl``), apart
+from the chain through the spine's scan flops. Hold is checked against the edge one period before the change, as the
 protocol gives no edge after it within the period. ``make reports`` gives
 its arrival at its loads,
 flat across the hierarchy on sign-off's netlists and parasitics, with the

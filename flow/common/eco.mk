@@ -103,11 +103,16 @@ TOP_ECO_STAMPS := $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)
 #   fast corner alone, one mode a session, below an 8 ps margin: the full
 #   reroute of the second round's try on base_eco moved port paths into the
 #   tiles by up to about 8 ps (runs/15-top-eco.rst).
-# - Slew: repaired to 15% under the limit first (eco_hook.tcl).
+# - Slew: repaired to 25% under the limit first (eco_hook.tcl). At 15%, two
+#   spine link inverters read 0.3388 and 0.3273 ns against 0.32 at sign-off
+#   of base_eco_vt after the reroute (runs/19-new-layout.rst). Sizing them
+#   from the committed list stopped the ECO with EST-0104 at its first hold
+#   cell: a size swap made outside the resizer leaves its nets' parasitics
+#   invalid.
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_ROUNDS ?= 1
 TOP_ECO_HOLD_MARGIN ?= -100
-TOP_ECO_SLEW_MARGIN ?= 15
+TOP_ECO_SLEW_MARGIN ?= 25
 TOP_HOLD_LIST_MARGIN ?= 8
 TOP_HOLD_LIST_MODES := func shift
 TOP_ECO_SETTINGS := ECO_CLOCK_DRIVER=$(ECO_CLOCK_DRIVER) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
@@ -116,7 +121,7 @@ TOP_ECO_SETTINGS := ECO_CLOCK_DRIVER=$(ECO_CLOCK_DRIVER) ECO_ROUNDS=$(TOP_ECO_RO
   HOLD_LIST_MARGIN=$(TOP_HOLD_LIST_MARGIN)
 # The hook (flow/top/eco_hook.tcl) pads the listed hold pins, repairs slew
 # to the margin and routes every signal net again on the kept global routes
-TOP_ECO_SCRIPTS := flow/top/eco_hook.tcl flow/top/eco_hold_pins.tcl flow/top/eco_hold_pins.txt \
+TOP_ECO_SCRIPTS := flow/top/eco_hook.tcl flow/top/eco_trees.tcl flow/top/eco_trees_moves.txt flow/top/eco_hold_pins.tcl flow/top/eco_hold_pins.txt \
   flow/top/eco_hold_list.tcl flow/top/eco_flat_hold_list.tcl scripts/flat_shift.sdc \
   flow/top/eco_moves.tcl flow/top/eco_moves.txt \
   $(foreach mode,$(TOP_HOLD_LIST_MODES),constraints/xbar_top.$(mode).sdc)
@@ -169,6 +174,11 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_STAMPS)/eco.inputs $(TOP_ECO_LISTS)
 	cp $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_RESULTS)/eco_input.odb
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/eco_input.sdc
 	cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
+	mkdir -p $(TOP_WORK)/logs/asap7/xbar_top/$(TOP_ECO_VARIANT)
+	TOP_FLOW_DIR=$(TOP_ROOT)/flow/top ECO_TREES_ODB=$(abspath $(TOP_ECO_RESULTS))/eco_input.odb \
+	  openroad -exit -no_init flow/top/eco_trees.tcl > $(TOP_WORK)/logs/asap7/xbar_top/$(TOP_ECO_VARIANT)/5_4_eco_trees.log 2>&1 || \
+	  { tail -5 $(TOP_WORK)/logs/asap7/xbar_top/$(TOP_ECO_VARIANT)/5_4_eco_trees.log; exit 1; }
+	@grep '^ECO' $(TOP_WORK)/logs/asap7/xbar_top/$(TOP_ECO_VARIANT)/5_4_eco_trees.log
 	$(TOP_ECO_ORFS) RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	@grep -q '^ECO: wires of [0-9]* signal nets removed' $(TOP_WORK)/logs/asap7/xbar_top/$(TOP_ECO_VARIANT)/5_4_eco.log || \
 	  { echo "top-eco: the hook's full reroute did not run (no 'ECO: wires of N signal nets removed' in 5_4_eco.log)"; \

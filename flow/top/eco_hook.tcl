@@ -7,6 +7,11 @@
 # (eco_hold_pins.txt).
 # The stage's own hold pass is left off for the top (eco.mk), since its
 # two-corner view is false at the fast corner.
+# Two long nets rebuilt on the ECO's input before it is read (eco_trees.tcl,
+# from eco.mk): scan_en's branch to the tiles and the core reset's tree.
+# Here it only checks that the edits are there.
+source $::env(TOP_FLOW_DIR)/eco_trees.tcl
+
 source $::env(TOP_FLOW_DIR)/eco_hold_pins.tcl
 
 # Listed moves (eco_moves.tcl, eco_moves.txt), ahead of the slew repair, so

@@ -12,7 +12,11 @@
 if { ![info exists ::eco_moves_done] } {
   set ::eco_moves_done 1
   set move_window 20.0
+  # ECO_MOVES_LIST names another list (eco_trees.tcl's session)
   set list_file $::env(TOP_FLOW_DIR)/eco_moves.txt
+  if { [info exists ::env(ECO_MOVES_LIST)] && $::env(ECO_MOVES_LIST) ne "" } {
+    set list_file $::env(ECO_MOVES_LIST)
+  }
   if { ![file readable $list_file] } {
     utl::error FLW 960 "ECO: no list $list_file"
   }

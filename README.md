@@ -33,8 +33,8 @@ These need a new layout, which is not yet signed off:
   of both levels (top 17 of 17 bench items, coverage 100%, mutants pass;
   tile 12 of 12), the early sign-off of both levels' constraints, and CI
   (`make ci`, `ci: 6 passed, 0 failed` on `c8fe426`).
-- **Open:** the layout of the present RTL. See "New layout" below for how
-  far it got and with which figures.
+- **Open:** the top's layout of the present RTL; the tile's is signed off.
+  See "New layout" below for how far it got and with which figures.
 - **Open:** the top's hold-buffer share counted by the corrected rule. The
   2.92% of release 1.0 left out the 226 cells of its ECO's hold lists
   (`hold_listed`); their kit areas put the share near 3.2 to 3.4%, under
@@ -49,20 +49,29 @@ These need a new layout, which is not yet signed off:
 
 ### New layout
 
-Built at `23f7091` and `4a53868` (the tile's ECO fix and the top's pin
-rule), all stages from synthesis, tile at 8 threads and top at 12. The tile
-(`base_eco`) signed off with `--release` ends `SIGNOFF FAIL xbar_tile: 26
-passed; failed: slack, record`: setup -18.7 ps in mode shift at SS, from
-`scan_en` into 28 clock gates' test enables (0.50 ns inside the tile after
-its 4.3 ns share, with 100 ps of setup at the gate), and the record check
-lacks the new figure `multicycles`; hold +4.7 ps, bench, coverage,
-mutants, gatesim, equivalence, crossings, DRC, LVS and IR pass. Its
-floorplan rules, scan simulation and four-state check pass. The top reached
-`base_eco_vt`; its ECO's own view still read 21 setup misses down to
--54.0 ps at SS, and it has not been signed off. Next: give the tile's flow
-constraints `scan_en`'s shift budget so that its tree is repaired, time
-`scan_en` in the top's flow, and close the top's setup.
+The tile was built at `23f7091` (`base`, its ECO `base_eco`) and the top at
+`4a53868`, all stages from synthesis, tile at 8 threads and top at 12 (run
+record "New layout").
 
+- **Tile, closed:** `base_eco` signed off with the release bars on the
+  constraints of `6e5948e` and the figures that `runs/signoff.csv` now
+  records ends `SIGNOFF PASS xbar_tile: 28 passed`; the run with
+  `--record` before it read setup +7.2 ps (func SS), hold +4.7 ps (FF) and
+  shift setup +115.0 ps at SS, 33,160 cells synthesized. Its floorplan
+  rules, scan simulation and four-state check pass (on the same database,
+  before the share changed). `scan_en` is signed off with a share of 3.5 ns
+  after the tile's registers' clock edge (was 4.3 ns, under which setup
+  read -18.7 ps into 28 clock gates).
+- **Top, open:** the first ECO of the new top read setup -64.0 ps at SS on
+  the reset gates' paths from the core reset register, which sat at the
+  die's left edge, and the shift constraints had not cut those gates' paths
+  into tiles on later scan phases (hold -3.70 ns in shift; cut now). The
+  ECO now rebuilds two nets on its input (`flow/top/eco_trees.tcl`): the
+  core reset register moves to the die's centre with a tree built afresh,
+  and the tiles' `scan_en` pins get a branch of their own from the port.
+  That ECO was routing when these figures were written; the top is not
+  signed off on the new layout, and flat timing, the capture case, the
+  top's own checks and `make check-scan-en-share` on it have not run.
 ### Release 1.0's figures
 
 | target | specification | measured | run |
