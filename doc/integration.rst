@@ -488,11 +488,16 @@ linked tiles' skew 97.0 ps against 100). The project's list of open items
   routes the clock trunk again and moves the tile clock pins, so a further
   ECO on the block needs the skew check again (``make check-targets-top``).
 - The figures of these notes are those of release 1.0 (``base_eco_vt``,
-  tag ``v1.0``). The RTL since then holds a shared ingress link for one
-  input until its release, closes the ready and valid ports with their reset
-  pins (design review B1 and B2), and the constraints time ``scan_en``. The
-  layout of the present RTL is not yet signed off at the top, so the slack
-  of ``scan_en`` at the top and the new port gates' paths from the reset
-  pins are not yet known. On release 1.0's layout ``scan_en`` reached its
+  tag ``v1.0``) unless they name another run. The RTL since then holds a
+  shared ingress link for one input until its release, closes the ready
+  and valid ports with their reset pins (design review B1 and B2), and the
+  constraints time ``scan_en``. The tile's new layout is signed off with
+  ``scan_en``'s share of 3.5 ns; the top's is not (run record "New
+  layout"): the reset gates' paths to ``vin_tready`` miss setup by up to
+  27.0 ps at SS, two repeaters' input slew is over, the crossings check
+  cannot run in mode shift, and the ``scan_out`` registers' port skew in
+  shift is over. On the new top ``scan_en`` reaches the tiles' pins at most
+  2.81 ns after their registers' clock edge at the edge out of shift
+  (``make check-scan-en-share``). On release 1.0's layout it reached its
   last load 2.71 ns after the pin at SS, within the 3.0 ns that the
   protocol leaves to the block.

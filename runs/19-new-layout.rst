@@ -42,6 +42,9 @@ port (below), and the tile's share is 3.5 ns.
 Sign-off of ``base_eco`` with the 3.5 ns share, a run of its own with
 ``--record`` (1,647 s at 4 jobs): ``SIGNOFF PASS xbar_tile: 27 passed``;
 setup +7.2 ps (func SS), hold +4.7 ps (FF), shift SS setup +115.0 ps.
+The run with the release bars on the same database and the recorded
+figures followed (1,510 s at 4 jobs): ``SIGNOFF PASS xbar_tile: 28 passed;
+not applicable: frozen, macros, antenna, rebuilt, levels, faults``.
 
 The top before the rebuild
 --------------------------
@@ -85,3 +88,53 @@ inverters (the same error, since a swap made outside the resizer leaves its
 nets' parasitics invalid), and on a pin name with brackets in the
 committed hold list. The slew inverters are left to the slew repair, at a
 margin of 25% (was 15%).
+
+The top after the rebuild
+-------------------------
+
+``make top-eco-swap`` from ``base`` with the flow of ``1db9860`` (hold
+lists 15 min, ECO 71 min, swaps and final steps 10 min). The ECO's own
+lines::
+
+   ECO: from 5 lists, 233 hold cells inserted, 0 pins without setup slack for one, and 0 cells resized
+   ECO: wires of 28985 signal nets removed, guides kept
+   ECO round 1: 934 cells new or resized, 0 hold cells
+   ECO round 1: detailed routing took 3048 s
+   ECO after round 1, slow setup: 2 endpoints, worst -0.5 ps, total -0.8 ps, 0 at ports
+   ECO after round 1: 2 slew and 0 capacitance violations
+
+Sign-off with ``--record`` on ``base_eco_vt`` (6 jobs; the run with the
+release bars went beside it into ``build/probe/top.release``), as far as it
+had come when this was written::
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst wire27666/A 0.4122 ns (at most 0.32), wire27738/A 0.3259 ns
+   FAIL  slack        29 of 30 items passed
+         fail output_setup/func/SS: -0.02698 ns, u_core_reset.stages[2]$_DFF_P_/QN to vin_tready[0]; 6 of 1191 endpoints miss
+   ERROR crossings    2 of 3 items passed
+         error run: mode shift: no clock of the SDC reaches a register
+   FAIL  clocks       10 of 13 items passed
+         fail port_skew/shift/SS/clk_scan: 3.5509 ns (at most 0.25), scan_out[6]$_DFF_P_/CLK at 4.035, mean 0.4842; 8 of 4337 port registers over
+   PASS  bench 17 of 17, gatesim 24 of 24, coverage 4 of 4, equiv, lvs, exceptions, sdc, constrained
+
+Read from these:
+
+- The reset register now launches at 0.437 ns and its tree reaches
+  ``vin_tready[0]`` through the inverter and three repeated segments of 92
+  to 123 ps; the gate (AND3x1) adds 119 ps. The miss fell from -64.0 to
+  -27.0 ps and from 30 endpoints to 6. The ECO's own view read -0.5 ps, so
+  its setup margin of 10 ps did not cover its reroute here.
+- The crossings check takes ``scan_en`` as 0 in every mode, and the shift
+  constraints hold ``clk`` and ``aclk`` at 0 since ``66b2eb3``, so in mode
+  shift no clock reaches a register; release 1.0 held ``scan_en`` at 1
+  there and passed. Not yet mended.
+- Port skew in shift reads the ``scan_out`` registers against the mean of
+  the top's registers; the timing-only run on the top before the rebuild
+  passed the clocks group. Not read further.
+
+Own checks on it: ``make check-scan-en-share`` passes (worst 2,805.6 ps at
+tile 7, top registers' mean 417.5 ps, against the 3.5 ns share), and
+``scripts/targets/cells.tcl`` reads hold cells 3.04% of the cell area (1,879
+cells, 140.3 um2: ``hold_fix`` 1,646, ``hold_listed`` 233) and SLVT 2.70%.
+Flat timing, the capture case and the other own checks have not run on
+this top.

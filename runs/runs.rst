@@ -430,3 +430,13 @@ that decided something are beside this table.
      - sign-off DRC clean
      - 4,547 (sign-off)
      - 18-release
+   * - new layout: tile base_eco, top base_eco_vt with the rebuilt trees
+     - 1db9860
+     - tile signed off with the release bars; top sign-off with --record: 4 checks open
+     - tile +7.2; top -27.0 (sign-off, func SS port)
+     - top -74.4 (6 port endpoints)
+     - tile +4.7; top met (sign-off)
+     - 0
+     - routed, 0 router violations
+     - not read
+     - 19-new-layout

@@ -35,11 +35,11 @@ These need a new layout, which is not yet signed off:
   (`make ci`, `ci: 6 passed, 0 failed` on `c8fe426`).
 - **Open:** the top's layout of the present RTL; the tile's is signed off.
   See "New layout" below for how far it got and with which figures.
-- **Open:** the top's hold-buffer share counted by the corrected rule. The
-  2.92% of release 1.0 left out the 226 cells of its ECO's hold lists
-  (`hold_listed`); their kit areas put the share near 3.2 to 3.4%, under
-  the 8% target, but release 1.0's database is not on this machine and the
-  check has not been run again on it.
+- **Open:** the top's hold-buffer share of release 1.0 by the corrected
+  rule. Its 2.92% left out the 226 cells of its ECO's hold lists
+  (`hold_listed`); release 1.0's database is not on this machine and the
+  check has not been run again on it. On the new top it reads 3.04% (see
+  below).
 - Known weaknesses, in the integration notes (Open items): the Liberty
   views are about 12 ps late for hold on the block's outputs, and linked
   tiles' skew has 3.0 ps to spare on release 1.0's layout.
@@ -69,9 +69,24 @@ record "New layout").
   ECO now rebuilds two nets on its input (`flow/top/eco_trees.tcl`): the
   core reset register moves to the die's centre with a tree built afresh,
   and the tiles' `scan_en` pins get a branch of their own from the port.
-  That ECO was routing when these figures were written; the top is not
-  signed off on the new layout, and flat timing, the capture case, the
-  top's own checks and `make check-scan-en-share` on it have not run.
+  Its result (`base_eco_vt`, flow of `1db9860`) is not signed off. The
+  sign-off run with `--record` on it read:
+  - setup -27.0 ps at SS in func at `vin_tready[0]`, 6 of 1,191 port
+    endpoints, all from the core reset register through its new tree
+    (three repeated segments of about 120 ps each, then the gate); every
+    other timing item passes, hold included;
+  - slew 0.4122 and 0.3259 ns against 0.32 at two repeaters' inputs;
+  - crossings: an error in mode shift, "no clock of the SDC reaches a
+    register": the check takes `scan_en` as 0, and the shift constraints
+    now hold `clk` and `aclk` at 0 instead of `scan_en` at 1;
+  - port skew in shift: the eight `scan_out` registers 3.55 ns from the
+    mean at SS, against 0.25 ns;
+  - bench 17 of 17, gatesim 24 of 24, coverage, equivalence and LVS pass.
+  `make check-scan-en-share` passes on it (2,805.6 ps at tile 7 against
+  the 3.5 ns share), and its hold cells are 3.04% of the cell area by the
+  corrected rule (1,879 cells, 233 of them listed). Flat timing, the
+  capture case and the top's other own checks have not run on it.
+
 ### Release 1.0's figures
 
 | target | specification | measured | run |
