@@ -93,10 +93,12 @@ line, exactly as they entered.
 Full rate needs lines of at least 3 words at the built buffer depth of 4
 (``MIDDLE_BUFFER_DEPTH``). Shorter lines lose rate to short cells.
 
-When nothing is blocked, the first word of a frame reaches ``vout`` 14 to 16
-cycles after it was taken at ``vin``. A later word of a steady stream takes
-up to 24 cycles, because it waits in its cell builder until the next word
-shows whether it ends the cell, and then for the output's pacing.
+When nothing is blocked, a word reaches ``vout`` 13 to 19 cycles after it is
+known whether the word ends its cell. That is when the word is taken at
+``vin`` if it ends its line or is the eighth word of its cell, and otherwise
+when the next word of its stream is taken. From a source at three words in
+eight cycles, in bursts or spread evenly, every word takes 14 to 19 cycles
+from ``vin``; with irregular gaps, the wait for the next word adds to that.
 
 Routing
 -------
