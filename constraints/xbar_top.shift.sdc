@@ -14,10 +14,11 @@ set_timing_derate -late -net_delay 1.05
 
 # Mode
 # scan_en is high in shift, but it is a timed input here and no case analysis
-# holds it. clk and aclk are not clocks in this mode, so every clock mux of
-# the scan stagger passes its phase of scan_clk alone and no generated clock
-# is needed: the phases are the propagated delays of the stagger's inverter
-# lines, a quarter period apart at SS. clk and aclk reach no register.
+# holds the port. clk and aclk are not clocks in this mode, and the clock
+# muxes' selects are held (below), so every clock mux of the scan stagger
+# passes its phase of scan_clk alone and no generated clock is needed: the
+# phases are the propagated delays of the stagger's inverter lines, a
+# quarter period apart at SS. clk and aclk reach no register.
 
 
 # Port environment
@@ -40,6 +41,15 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out]
 # the muxes as data. In shift every mux selects its phase of scan_clk, so the
 # two pins reach no register whatever they carry, and they are held at 0.
 set_case_analysis 0 [get_ports {clk aclk}]
+
+# The six muxes' selects are held at 1, the value that scan_en has
+# throughout shift, so that each mux passes only its phase of scan_clk.
+# scan_en changes only while every clock is stopped (interface
+# specification, Scan), so no clock edge passes a mux while its select
+# moves, and the path from scan_en to the selects carries no timing check.
+# scan_en stays a timed input to every scan flop and clock gate. The selects
+# have a net of their own, apart from the scan flops' enables.
+set_case_analysis 1 [get_pins {u_scan_stagger.*.u_select/B2 u_scan_stagger.*.u_select_inverter/A}]
 
 # scan_en
 # The test protocol changes scan_en only while every clock is stopped, at

@@ -314,7 +314,10 @@ The shift protocol has four steps:
 
 The six clock muxes are AND-OR gates from the kit and are not glitch free. A
 clock stopped high would put an edge on a mux output when ``scan_en``
-changes, so all three clocks must be low. ``scan_en`` also drives the scan
+changes, so all three clocks must be low. Their selects have a net of their
+own from ``scan_en``, and the shift constraints hold them at 1 by case
+analysis, so that each mux passes only its phase of ``scan_clk``; the
+protocol above keeps every clock stopped while they change. ``scan_en`` also drives the scan
 enable of each flop and the test enable of each clock gate. In mode shift
 it is timed from 2.0 ns after the scan clock's mean arrival against the
 next edge of every phase, which is the first shift edge, and flat timing's

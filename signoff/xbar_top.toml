@@ -39,6 +39,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en low"
 
+# The eight scan exit registers stand on phase 3 of the scan stagger
+# (specification, Scan: each top chain passes its tiles in phase order,
+# then one top register on phase 3, then the phase-0 segment), so in
+# shift their clock arrives about 3.5 ns after the mean. Their one port path
+# is scan_en's, which the slack check times at their own clock arrival.
+[[timing.offset]]
+name = ["scan_out*$_DFF_P_"]
+reason = "scan exit registers on phase 3 of the stagger (specification, Scan); their only port path is scan_en's, timed at their own clock arrival"
+
 [[allow]]
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]

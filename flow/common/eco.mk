@@ -236,14 +236,44 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/5_route.odb
 	NET_NAMES_ODB=$< openroad -exit -no_init flow/common/net_names.tcl
 	$(TOP_ECO2_ORFS) do-finish do-gds
 
-# Threshold-voltage swaps on the first round's routed result
+# Listed repeaters on the first round's routed result
+#
+# eco_fix.tcl puts each repeater of flow/top/eco_fix_repeaters.txt where the
+# list says, legalizes it with every other cell locked, and routes only the
+# nets whose pins changed (variant NAME_eco_fix). The list gives each
+# repeater's reason.
+TOP_FIX_SCRIPTS := flow/top/eco_fix.tcl flow/top/eco_fix_repeaters.txt
+TOP_FIX_SOURCE := $(TOP_ECO_RESULTS)
+TOP_FIX_VARIANT := $(TOP_ECO_VARIANT)_fix
+TOP_FIX_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_FIX_VARIANT)
+TOP_FIX_STAMPS := $(TOP_WORK)/stamps/$(TOP_FIX_VARIANT)
+
+.PHONY: top-eco-fix
+
+top-eco-fix: $(TOP_FIX_RESULTS)/5_route.odb
+
+$(TOP_FIX_STAMPS)/fix.inputs: $(TOP_ECO_RESULTS)/6_final.gds FORCE
+	$(call top_inputs,$(abspath $@),$(TOP_FIX_SCRIPTS) $(TOP_FIX_SOURCE)/5_route.odb \
+	  $(TOP_FIX_SOURCE)/5_route.sdc,"$(TOP_LATE_ARGS)")
+
+$(TOP_FIX_RESULTS)/5_route.odb: $(TOP_FIX_STAMPS)/fix.inputs
+	mkdir -p $(TOP_FIX_RESULTS)
+	cp $(TOP_FIX_SOURCE)/5_route.odb $(TOP_FIX_RESULTS)/fix_input.odb
+	cp $(TOP_FIX_SOURCE)/5_route.sdc $(TOP_FIX_RESULTS)/fix_input.sdc
+	cp $(TOP_FIX_SOURCE)/1_2_yosys.v $(TOP_FIX_RESULTS)/1_2_yosys.v
+	rm -f $@
+	$(TOP_LATE) FLOW_VARIANT=$(TOP_FIX_VARIANT) FIX_LIST=$(TOP_ROOT)/flow/top/eco_fix_repeaters.txt \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix run
+	@test -f $@ || { echo "top-eco-fix: no $@ (see 5_5_fix.log)"; exit 1; }
+
+# Threshold-voltage swaps on the repeaters' routed result
 #
 # A swap between the kit's flavors of one cell keeps its footprint and pins
 # (eco_swap.tcl checks both), so the routes stay as they are and only the
 # flow's final steps run again: extraction, reports and the GDS. The swaps
 # are listed with their reasons in flow/top/eco_swaps.txt.
 TOP_SWAP_SCRIPTS := flow/top/eco_swap.tcl flow/top/eco_swaps.txt
-TOP_SWAP_SOURCE := $(TOP_ECO_RESULTS)
+TOP_SWAP_SOURCE := $(TOP_FIX_RESULTS)
 TOP_SWAP_VARIANT := $(TOP_ECO_VARIANT)_vt
 TOP_SWAP_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/$(TOP_SWAP_VARIANT)
 TOP_SWAP_STAMPS := $(TOP_WORK)/stamps/$(TOP_SWAP_VARIANT)
@@ -252,7 +282,7 @@ TOP_SWAP_STAMPS := $(TOP_WORK)/stamps/$(TOP_SWAP_VARIANT)
 
 top-eco-swap: $(TOP_SWAP_RESULTS)/6_final.gds
 
-$(TOP_SWAP_STAMPS)/swap.inputs: $(TOP_SWAP_SOURCE)/6_final.gds FORCE
+$(TOP_SWAP_STAMPS)/swap.inputs: $(TOP_SWAP_SOURCE)/5_route.odb FORCE
 	$(call top_inputs,$(abspath $@),$(TOP_SWAP_SCRIPTS) $(TOP_SWAP_SOURCE)/5_route.odb \
 	  $(TOP_SWAP_SOURCE)/5_route.sdc,"$(TOP_LATE_ARGS)")
 
