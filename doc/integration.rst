@@ -475,32 +475,55 @@ The reports come from these targets:
 Open items
 ----------
 
-``signoff run signoff/xbar_top.toml`` on ``base_eco_vt`` ends with
-``SIGNOFF PASS xbar_top: 29 passed`` (setup +54.9 ps and hold +6.6 ps over
-both modes and three corners, IR 1.11% and 1.19%), and the tile with
-``SIGNOFF PASS xbar_tile: 27 passed``. Flat timing across the hierarchy
-meets in both modes at SS and FF, and the project's own targets are met
-(the latest tile register 570.4 ps from the ``clk`` pin at SS against 595,
-linked tiles' skew 97.0 ps against 100). The project's list of open items
-(``signoff/pending``) is empty. What an integrator should know:
+The block of these notes is release 1.0's (tag ``v1.0``). The present
+layout is a new one: the RTL holds a shared ingress link for one input
+until its release, closes the ready and valid ports with their reset pins
+(design review B1 and B2), and the constraints time ``scan_en``. On it
+(tile ``base_eco``, top ``base_eco_vt``, run records "New layout" and
+"Latency of a word, and the new top's last misses"):
+
+- ``signoff run`` with the release bars ends ``SIGNOFF PASS`` at both
+  levels; the top read setup +19.3 ps (func SS) and hold +1.2 ps (shift FF),
+  the tile setup +7.2 ps and hold +4.7 ps.
+- Flat timing across the hierarchy (``make flat-timing``) misses setup by
+  3.6 ps in func at SS on one path of the configuration write data into
+  tile 0 (``u_config_bridge.cfg_wdata[2]`` to ``u_tile_config.write_data[2]``),
+  which the top's sign-off with the tile's views passes: the tile's input
+  buffer there sees a slower edge than its view assumes. Func hold at FF
+  +2.4 ps, shift met at SS and FF (hold +1.2 ps at FF). The capture case,
+  ``scan_en``'s edge out of shift against ``clk``, ran over an hour at each
+  corner without a result and was stopped; ``make check-scan-en-share``
+  times that edge to the tiles' pins.
+- ``scan_en`` reaches the eight tiles on one unbuffered net from a buffer at
+  its port, so the tiles' input buffers see edges of 0.37 to 2.12 ns
+  against the 0.32 ns limit in flat timing. The tile's views give their
+  inputs no transition limit, so the top's sign-off does not see it. The
+  signal changes only with every clock stopped, but the edge is out of the
+  kit's range; treat the block's ``scan_en`` timing with care until it is
+  buffered.
+- The top's own targets pass: the latest tile register 543.4 ps from the
+  ``clk`` pin at SS against 595, linked tiles' skew 66.2 ps against 100,
+  drop 2.06% and 1.98% at 1.25 times the func load with the tile's share,
+  hold cells 3.04% of the top's cell area (1,879 cells, 233 of them from
+  the ECO's hold lists, every inserted hold cell counted) and SLVT 2.78% of
+  its cells.
+- ``scan_en`` reaches the tiles' pins at most 2,806.0 ps after their
+  registers' clock edge at the edge out of shift, against the tile's share
+  of 3.5 ns (``make check-scan-en-share``).
+- The tile's clock skew misses its target: 86.66 ps against 80 ps at SS,
+  set by one register on a high level of its tree (``signoff/pending``).
+- The reports, hand-off views and the figures of the sections above
+  (clock latencies, port timing, power, drop maps) have not been made again
+  on the present layout; they are release 1.0's.
+
+What an integrator should know:
 
 - The Liberty views are late for hold on paths from the block's outputs
   (about 12 ps at FF; see Clocks). Time hold at the chip flat, or keep the
   margin.
-- The skew between linked tiles has 3.0 ps to spare at SS. Each ECO round
-  routes the clock trunk again and moves the tile clock pins, so a further
-  ECO on the block needs the skew check again (``make check-targets-top``).
-- The figures of these notes are those of release 1.0 (``base_eco_vt``,
-  tag ``v1.0``) unless they name another run. The RTL since then holds a
-  shared ingress link for one input until its release, closes the ready
-  and valid ports with their reset pins (design review B1 and B2), and the
-  constraints time ``scan_en``. The tile's new layout is signed off with
-  ``scan_en``'s share of 3.5 ns; the top's is not (run record "New
-  layout"): the reset gates' paths to ``vin_tready`` miss setup by up to
-  27.0 ps at SS, two repeaters' input slew is over, the crossings check
-  cannot run in mode shift, and the ``scan_out`` registers' port skew in
-  shift is over. On the new top ``scan_en`` reaches the tiles' pins at most
-  2.81 ns after their registers' clock edge at the edge out of shift
-  (``make check-scan-en-share``). On release 1.0's layout it reached its
-  last load 2.71 ns after the pin at SS, within the 3.0 ns that the
-  protocol leaves to the block.
+- The top's hold in shift has 1.2 ps to spare at FF on the present layout
+  (an AXI4-Lite read-data register into a configuration register's scan
+  input); a further ECO on the block needs sign-off's shift mode again.
+- Each top ECO round routes the clock trunk again and moves the tile clock
+  pins, so a further ECO on the block needs the skew check again (``make
+  check-targets-top``).

@@ -63,6 +63,12 @@ own checks                               every check passes: latest tile registe
                                          1.240 / 2.472 / 3.713 ns at SS, scan and four-state
 =======================================  ==========================================================
 
+The top's hold cells read 2.92% by the counting rule of that time, which
+left out the 226 cells of the ECO's hold lists (``hold_listed``). Release
+1.0's database is not kept, so the corrected share was not measured; at
+the kit's hold-cell areas those cells add about 13 to 23 um2 to 4,547 um2,
+about 3.2 to 3.4%, under the 8% target.
+
 Every figure equals that of the runs that first signed the block off, so
 the build repeats exactly at 8 threads. ``make handoff`` followed in the same
 clone and read every view of both levels back (``HANDOFF READBACK PASS``,

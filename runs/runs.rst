@@ -440,3 +440,13 @@ that decided something are beside this table.
      - routed, 0 router violations
      - not read
      - 19-new-layout
+   * - top base_eco_fix and base_eco_vt: two listed repeaters routed incrementally, 27 swaps
+     - 9897433
+     - sign-off --record and --release: SIGNOFF PASS xbar_top; own top targets pass; tile skew open
+     - +19.3 (sign-off)
+     - 0
+     - +1.2 (sign-off, shift FF)
+     - 0
+     - routed, 0 router violations; sign-off DRC clean
+     - 4,613 (sign-off)
+     - 20-closure

@@ -8,104 +8,82 @@ outputs, and every tile-to-tile link passes one spine register at the top.
 Software routes streams through an AXI4-Lite route table, and a change of
 route moves an output to its new source at that source's next frame start.
 
-![Routed tile](runs/pictures/xbar_tile_route.png)
+![Routed top](runs/pictures/xbar_top_route.png)
 
-The routed tile (143.10 x 71.55 um, tile-route-3, the ECO's base), as drawn by the flow's
-final report: the link pins along the spine edge at the top, the video pins
-along the bottom edge, configuration, scan and reset on the left edge.
+The routed top (620.84 x 261.63 um, `base_eco_vt` of the present layout), as
+drawn by the flow's final report: the eight tiles in two rows of four around
+the spine of link registers, the video ports along the top and bottom edges,
+configuration, scan, clocks and resets on the left edge.
 
-## Status: mends after release 1.0, new layout in progress
+## Status: both levels signed off on the new layout; tile skew and flat items open
 
 Release 1.0 (tag `v1.0`, commit `51e0137`, `doc/releases.rst`) was built
 from an empty build folder with `make signoff SIGNOFF_FLAGS=--release`
-and ended with `SIGNOFF PASS` at both levels, flat timing and every own
-check met (run record "Release 1.0 build"). The table below gives its
-figures.
+and ended with `SIGNOFF PASS` at both levels. Since then the RTL holds a
+shared ingress link for one input until its release (`f35cbb6`), the
+ready and valid ports close with their reset pins (`9d8859c`), the
+constraints time `scan_en` against its scan-port budget at both levels
+(`66b2eb3`, tile share `6e5948e`), and the hold-buffer check counts every
+inserted hold cell (`d386804`). Both levels were laid out again for these
+(run records "New layout" and "Latency of a word, and the new top's last
+misses"). The figures below come from that layout: the tile `base_eco`
+(built at `23f7091`) and the top `base_eco_vt` (built at `4a53868`, its ECO
+stages with the flow of `9897433`). The run record names each run; CI passed
+in a clean clone of `9897433` (`ci: 6 passed, 0 failed`).
 
-Since then the RTL holds a shared ingress link for one input until its
-release (`f35cbb6`), the ready and valid ports close with their reset pins
-(`9d8859c`), and the constraints time `scan_en` against its scan-port
-budget at both levels (`66b2eb3`); design review rows B1 and B2 name the
-tests. The hold-buffer check counts every inserted hold cell (`d386804`).
-These need a new layout, which is not yet signed off:
-
-- **Closed at the present commit:** the RTL, benches, coverage and mutants
-  of both levels (top 17 of 17 bench items, coverage 100%, mutants pass;
-  tile 12 of 12), the early sign-off of both levels' constraints, and CI
-  (`make ci`, `ci: 6 passed, 0 failed` on `c8fe426`).
-- **Open:** the top's layout of the present RTL; the tile's is signed off.
-  See "New layout" below for how far it got and with which figures.
-- **Open:** the top's hold-buffer share of release 1.0 by the corrected
-  rule. Its 2.92% left out the 226 cells of its ECO's hold lists
-  (`hold_listed`); release 1.0's database is not on this machine and the
-  check has not been run again on it. On the new top it reads 3.04% (see
-  below).
+- **Closed:** `signoff run` with the release bars ends `SIGNOFF PASS` on the
+  tile (`xbar_tile: 28 passed`, constraints of `6e5948e`) and on the top
+  (see the table for the run). The `--record` run on the top read setup
+  +19.3 ps (func SS) and hold +1.2 ps (shift FF), `SIGNOFF PASS xbar_top:
+  29 passed`. The RTL, benches (top 17 of 17, tile 12 of 12), coverage and
+  mutants pass at both levels; the scan and four-state simulations, the
+  stagger, `scan_en`'s share and every top target pass, and flat timing
+  passes but for the items below.
+- **Open** (`signoff/pending`, each row with its cause and mend):
+  - the tile's clock skew, 86.66 ps against 80 ps at SS, set by one
+    register on a high level of the tree (without it 42.8 ps);
+  - flat timing in func at SS: setup -3.6 ps on one path of the
+    configuration write data into tile 0, which the top's sign-off with
+    the tile's views passes; flat timing's capture case (`scan_en`'s edge
+    out of shift against `clk`) ran over an hour at each corner without a
+    result and was stopped;
+  - `scan_en`'s slew at the tiles' input buffers in flat timing, 0.37 to
+    2.12 ns against 0.32: the ECO's branch of `scan_en` to the eight tiles
+    is one unbuffered net across the die, and the tile's views give their
+    inputs no transition limit, so the top's sign-off does not see it.
+- **The ECO's stamp:** the top's ECO ran before the last edits to three of
+  its inputs (comments of two hook files, and the shift constraints' case
+  analysis on the clock muxes' selects), so the next `make` from this
+  commit runs the top's ECO again, about 1.5 h (run record "Latency of a
+  word, and the new top's last misses").
 - Known weaknesses, in the integration notes (Open items): the Liberty
-  views are about 12 ps late for hold on the block's outputs, and linked
-  tiles' skew has 3.0 ps to spare on release 1.0's layout.
+  views are about 12 ps late for hold on the block's outputs, and the top's
+  hold in shift has 1.2 ps to spare at FF.
 - The lists of release 1.0's top ECO that name its netlist's instances
   (moves and most swaps) stay in `flow/top/release-1.0/` and run at `v1.0`;
   no target of the present flow reads them.
 
-### New layout
-
-The tile was built at `23f7091` (`base`, its ECO `base_eco`) and the top at
-`4a53868`, all stages from synthesis, tile at 8 threads and top at 12 (run
-record "New layout").
-
-- **Tile, closed:** `base_eco` signed off with the release bars on the
-  constraints of `6e5948e` and the figures that `runs/signoff.csv` now
-  records ends `SIGNOFF PASS xbar_tile: 28 passed`; the run with
-  `--record` before it read setup +7.2 ps (func SS), hold +4.7 ps (FF) and
-  shift setup +115.0 ps at SS, 33,160 cells synthesized. Its floorplan
-  rules, scan simulation and four-state check pass (on the same database,
-  before the share changed). `scan_en` is signed off with a share of 3.5 ns
-  after the tile's registers' clock edge (was 4.3 ns, under which setup
-  read -18.7 ps into 28 clock gates).
-- **Top, open:** the first ECO of the new top read setup -64.0 ps at SS on
-  the reset gates' paths from the core reset register, which sat at the
-  die's left edge, and the shift constraints had not cut those gates' paths
-  into tiles on later scan phases (hold -3.70 ns in shift; cut now). The
-  ECO now rebuilds two nets on its input (`flow/top/eco_trees.tcl`): the
-  core reset register moves to the die's centre with a tree built afresh,
-  and the tiles' `scan_en` pins get a branch of their own from the port.
-  Its result (`base_eco_vt`, flow of `1db9860`) is not signed off. The
-  sign-off run with `--record` on it read:
-  - setup -27.0 ps at SS in func at `vin_tready[0]`, 6 of 1,191 port
-    endpoints, all from the core reset register through its new tree
-    (three repeated segments of about 120 ps each, then the gate); every
-    other timing item passes, hold included;
-  - slew 0.4122 and 0.3259 ns against 0.32 at two repeaters' inputs;
-  - crossings: an error in mode shift, "no clock of the SDC reaches a
-    register": the check takes `scan_en` as 0, and the shift constraints
-    now hold `clk` and `aclk` at 0 instead of `scan_en` at 1;
-  - port skew in shift: the eight `scan_out` registers 3.55 ns from the
-    mean at SS, against 0.25 ns;
-  - bench 17 of 17, gatesim 24 of 24, coverage, equivalence and LVS pass.
-  `make check-scan-en-share` passes on it (2,805.6 ps at tile 7 against
-  the 3.5 ns share), and its hold cells are 3.04% of the cell area by the
-  corrected rule (1,879 cells, 233 of them listed). Flat timing, the
-  capture case and the top's other own checks have not run on it.
-
-### Release 1.0's figures
+### Figures of the present layout
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.7 ps, hold +3.0 ps over func and shift at SS, TT and FF; SIGNOFF PASS | tile `base_eco` sign-off; release build |
-| clock, top | 1.0 GHz at SS | setup +54.9 ps, hold +6.6 ps over func and shift at SS, TT and FF; SIGNOFF PASS; flat timing met in both modes at SS and FF (func SS setup +15.8 ps, func FF hold +4.5 ps) | top `base_eco_vt` sign-off; `make flat-timing` |
+| clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +7.2 ps, hold +4.7 ps over func and shift at SS, TT and FF; SIGNOFF PASS | tile `base_eco` sign-off (`--record`, then `--release`) |
+| clock, top | 1.0 GHz at SS | setup +19.3 ps, hold +1.2 ps over func and shift at SS, TT and FF; SIGNOFF PASS | top `base_eco_vt` sign-off (`--record`, then `--release`) |
+| flat timing | met in both modes | **func SS setup -3.6 ps (missed, pending)**; func FF hold +2.4 ps; shift met at SS and FF (hold +1.2 ps at FF); the capture case did not finish (pending) | `make flat-timing` |
 | throughput | 12.0 Gb/s on the slowest output | 12.0 (tile workload); 12.019 (top bench) | sign-off at both levels |
-| benches, coverage, mutants | every run passes; 90% of lines and branches | tile: 12 of 12 bench items, gatesim 18 of 18, coverage and mutants pass; top: 17 of 17 bench items, gatesim 24 of 24, coverage and mutants pass | sign-off at both levels |
-| tile size | about 27,000 cells (restated to the synthesized 32,834 at depth 4) | 32,705 cells synthesized | tile `base_eco` sign-off; release build |
-| tile outline | at most 10,240 um2 | 143.10 x 71.55 um (10,239 um2), 51.66% at start, 58.66% routed | `make check-targets-tile` on `base_eco` |
+| benches, coverage, mutants | every run passes; 90% of lines and branches | tile: 12 of 12 bench items, coverage and mutants pass; top: 17 of 17 bench items, gatesim 24 of 24, coverage and mutants pass | sign-off at both levels |
+| tile size | about 27,000 cells (restated to the synthesized count at depth 4) | 33,160 cells synthesized | tile sign-off |
+| tile outline | at most 10,240 um2 | 143.10 x 71.55 um (10,239 um2), 52.02% at start, 58.97% routed | `make check-targets-tile` |
 | die | at most 162,500 um2 | 620.84 x 261.63 um (162,430 um2) | top sign-off (goals) |
-| insertion | 350 ps in a tile, 595 ps from the top root | tile 316.0 ps; top: tiles' registers up to 570.4 ps, top registers up to 505.1 ps | `make check-targets-tile` on `base_eco`, `make check-targets-top` on `base_eco_vt` |
-| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | tile 49.4 ps; linked tiles' port registers 97.0 ps | as above |
-| stagger | phases 1.25, 2.5, 3.75 ns at SS | 1.240, 2.472, 3.713 ns; joins met at SS, TT and FF | `make check-stagger` on top `base_eco_vt` |
-| IR drop | 2% per rail at sign-off; 3% at 1.25x the heavier load with the tile's share; tile 0.5% at 1.25x | tile 0.43% (VDD) and 0.41% (VSS) at 1.25x func; top sign-off 1.11% and 1.19%; 1.50% and 1.67% at 1.25x func fed at the bumps, 1.93% and 2.08% with the tile's share | `make check-targets-tile`; top `base_eco_vt` sign-off and `make check-targets-top` |
-| hold buffers | under 8% of cell area | tile 4.78%; top 2.92% without the 226 listed hold cells (not counted then; see Open above) | as above |
-| SLVT | at most 25% of cells | tile 7.32%; top 1.94% | as above |
+| insertion | 350 ps in a tile, 595 ps from the top root | tile 312.1 ps; top: tiles' registers up to 543.4 ps, top registers up to 492.9 ps | `make check-targets-tile`, `make check-targets-top` |
+| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | **tile 86.66 ps (missed, pending)**; linked tiles' port registers 66.2 ps | as above |
+| stagger | phases 1.25, 2.5, 3.75 ns at SS | 1.235, 2.483, 3.716 ns; joins met at SS, TT and FF | `make check-stagger` |
+| scan ports | 2.0 ns outside; `scan_en` timed | met in sign-off at both levels; `scan_en` at the tiles' pins at most 2,806.0 ps after their edge, against the tile's 3.5 ns share | sign-off; `make check-scan-en-share` |
+| IR drop | 2% per rail at sign-off; 3% at 1.25x the heavier load with the tile's share; tile 0.5% at 1.25x | tile 0.47% (VDD) and 0.36% (VSS) at 1.25x func; top sign-off 1.12% and 1.19%; 1.59% and 1.61% at 1.25x func fed at the bumps, 2.06% and 1.98% with the tile's share | `make check-targets-tile`; top sign-off and `make check-targets-top` |
+| hold buffers | under 8% of cell area | tile 4.60%; top 3.04% (1,879 cells, 233 of them from the ECO's hold lists) | as above |
+| SLVT | at most 25% of cells | tile 6.64%; top 2.78% | as above |
 
-Every target was met on release 1.0's layout; `signoff/pending` is empty.
+Release 1.0's verdicts and main figures are in `doc/releases.rst`.
 
 ## RTL freeze
 
@@ -153,7 +131,7 @@ present.
 | `make own-checks` | floorplan rules, target scripts, four-state and scan simulations, the stagger check and scan_en's arrival at the tiles against their share, on the final databases |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its views for each corner; `TILE_VARIANT=name` builds a trial in a flow variant of its own |
 | `make top-route`, `make top-final` | the top to routing and to GDS on the routed tile's views; `TOP_VARIANT` and `TOP_TILE_VARIANT` select variants |
-| `make tile-eco`, `make top-eco`, `make top-eco2`, `make top-eco-swap` | the ECO stage on a routed database, into a variant of its own (`TILE_ECO_FROM`, `TILE_ECO_VARIANT`); the top's second round starts from the first's result; `top-eco-swap` gives the first round's result the listed threshold-voltage swaps (`flow/top/eco_swaps.txt`, variant `base_eco_vt`). Sign-off, the own checks, the reports and the hand-off read the tile's ECO result (`TILE_FINAL`: `base_eco`) and the top's swapped one (`TOP_FINAL`: `base_eco_vt`) |
+| `make tile-eco`, `make top-eco`, `make top-eco2`, `make top-eco-fix`, `make top-eco-swap` | the ECO stage on a routed database, into a variant of its own (`TILE_ECO_FROM`, `TILE_ECO_VARIANT`); the top's second round starts from the first's result; `top-eco-fix` puts the listed repeaters on the first round's result and routes only their nets (`flow/top/eco_fix_repeaters.txt`, variant `base_eco_fix`), and `top-eco-swap` gives that result the listed threshold-voltage swaps (`flow/top/eco_swaps.txt`, variant `base_eco_vt`). Sign-off, the own checks, the reports and the hand-off read the tile's ECO result (`TILE_FINAL`: `base_eco`) and the top's swapped one (`TOP_FINAL`: `base_eco_vt`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs and scan-chain definitions of both levels, read back |
 | `make reports`, `make ir-reports` | timing and clock reports of both levels in both modes at SS, TT and FF, and `scan_en`'s arrival at its loads; then the IR reports of both loads, split by layer, with a map (after `make check-targets-tile check-targets-top`) |
 | `make activity-tile`, `make activity-top` | switching activity of the functional workload and of random scan fill on the final netlists, for the power and IR targets |
