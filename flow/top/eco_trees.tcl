@@ -13,9 +13,15 @@
 # 1. scan_en to the tiles. The flow holds scan_en low and only repairs its
 #    slew, so its buffers form one chain through the spine's scan flops, and
 #    the tiles' pins hang off that chain in the order it passes them. The
-#    tiles' pins are moved to a branch of their own, a buffer at the port that
-#    the slew repair then buffers along the die. The spine's flops keep the
-#    chain.
+#    tiles' pins are moved to a tree of their own: a buffer at the port, one
+#    repeater in the spine for each further column of tiles, fed from the
+#    column before, and one buffer beside each tile's pin at the spine's
+#    edge, so that every tile pin is driven from about 20 um away. The slew
+#    repair cannot build this itself, since the tile's views give their
+#    inputs no transition limit: one unbuffered net from the port to all
+#    eight pins read 0.37 to 2.12 ns at the tiles' input buffers in flat
+#    timing. The cells' places are listed in eco_trees_moves.txt. The
+#    spine's flops keep the chain.
 #
 # 2. The core reset. Every video port and every tile pin of its reset gates
 #    takes the last stage of the core reset synchroniser through the gate
@@ -33,7 +39,7 @@
 set ::eco_trees_register {u_core_reset.stages\[2\]$_DFF_P_}
 if { ![info exists ::env(ECO_TREES_ODB)] } {
   # In the ECO's round: the edits must be on its input
-  foreach name {scan_en_tiles core_reset_qn core_reset_n} {
+  foreach name {scan_en_tiles scan_en_u_tile0 core_reset_qn core_reset_n} {
     if { [[ord::get_db_block] findNet $name] eq "NULL" } {
       utl::error FLW 982 "ECO trees: no net $name; the edits did not run on the ECO's input"
     }
@@ -76,19 +82,35 @@ if { ![info exists ::env(ECO_TREES_ODB)] } {
     $iterm connect $net
   }
 
-  # 1. scan_en: the tiles' pins onto a branch from the port
+  # Listed places (eco_trees_moves.txt): "move INST X Y" in um
+  set list_file $::env(TOP_FLOW_DIR)/eco_trees_moves.txt
+  set stream [open $list_file]
+  set places {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if { [llength $line] == 4 && [lindex $line 0] eq "move" } {
+      dict set places [lindex $line 1] [lrange $line 2 3]
+    }
+  }
+  close $stream
+  proc ::eco_trees_place { places name } {
+    if { ![dict exists $places $name] } {
+      utl::error FLW 983 "ECO trees: eco_trees_moves.txt gives no place for $name"
+    }
+    return [dict get $places $name]
+  }
+
+  # 1. scan_en: the tiles' pins onto a tree from the port
   set port [$block findBTerm scan_en]
   if { $port eq "NULL" || [$port getNet] eq "NULL" } {
     utl::error FLW 973 "ECO trees: no net at port scan_en"
   }
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set port_x [expr { [$pin_box xMin] / double($dbu) }]
-  set port_y [expr { [$pin_box yMin] / double($dbu) }]
   set branch [::eco_trees_net scan_en_tiles]
-  set root [::eco_trees_cell scan_en_tiles_root BUFx16f_ASAP7_75t_R [list [expr { $port_x + 3.0 }] $port_y]]
+  set root [::eco_trees_cell scan_en_tiles_root BUFx16f_ASAP7_75t_R [::eco_trees_place $places scan_en_tiles_root]]
   [$root findITerm A] connect [$port getNet]
   [$root findITerm Y] connect $branch
-  set moved 0
+  # The tiles by column (their pins' x), left to right
+  set columns {}
   foreach tile [$block getInsts] {
     if { ![[$tile getMaster] isBlock] } {
       continue
@@ -97,13 +119,36 @@ if { ![info exists ::env(ECO_TREES_ODB)] } {
     if { $iterm eq "NULL" } {
       utl::error FLW 974 "ECO trees: [$tile getName] has no pin scan_en"
     }
-    ::eco_trees_move $iterm $branch
-    incr moved
+    dict lappend columns [[$iterm getBBox] xMin] $tile
   }
-  if { $moved == 0 } {
+  if { [dict size $columns] == 0 } {
     utl::error FLW 975 "ECO trees: no tile pin scan_en found"
   }
-  utl::report "ECO trees: $moved tile pins of scan_en on a branch from the port"
+  set column_net $branch
+  set column 0
+  set moved 0
+  foreach x [lsort -integer [dict keys $columns]] {
+    if { $column > 0 } {
+      set name scan_en_trunk_$column
+      set repeater [::eco_trees_cell $name BUFx12f_ASAP7_75t_R [::eco_trees_place $places $name]]
+      set next [::eco_trees_net $name]
+      [$repeater findITerm A] connect $column_net
+      [$repeater findITerm Y] connect $next
+      set column_net $next
+    }
+    foreach tile [dict get $columns $x] {
+      set name scan_en_[$tile getName]
+      set buffer [::eco_trees_cell $name BUFx4f_ASAP7_75t_R [::eco_trees_place $places $name]]
+      set net [::eco_trees_net $name]
+      [$buffer findITerm A] connect $column_net
+      [$buffer findITerm Y] connect $net
+      ::eco_trees_move [$tile findITerm scan_en] $net
+      incr moved
+    }
+    incr column
+  }
+  utl::report "ECO trees: $moved tile pins of scan_en on a tree from the port, [expr { $column - 1 }]\
+    repeaters along the spine and one buffer at each pin"
 
   # 2. The core reset's tree, from its register's output through buffers and
   #    inverters to its loads, each with the parity of the inverters before it
@@ -142,15 +187,9 @@ if { ![info exists ::env(ECO_TREES_ODB)] } {
   # The register's new place and clock leaf: the core tree's leaf driver
   # nearest the place given in eco_trees_moves.txt
   set target {}
-  set list_file $::env(TOP_FLOW_DIR)/eco_trees_moves.txt
-  set stream [open $list_file]
-  foreach line [split [read $stream] "\n"] {
-    set line [string trim $line]
-    if { [llength $line] == 4 && [lindex $line 0] eq "move" && [lindex $line 1] eq [$register getName] } {
-      set target [lrange $line 2 3]
-    }
+  if { [dict exists $places [$register getName]] } {
+    set target [dict get $places [$register getName]]
   }
-  close $stream
   if { $target eq "" } {
     utl::error FLW 978 "ECO trees: $list_file does not move [$register getName]"
   }
@@ -190,7 +229,7 @@ if { ![info exists ::env(ECO_TREES_ODB)] } {
   set true_net [::eco_trees_net core_reset_qn]
   set inverted_net [::eco_trees_net core_reset_n]
   ::eco_trees_move $output $true_net
-  set inverter [::eco_trees_cell core_reset_root INVx8_ASAP7_75t_SL [list [expr { $target_x + 2.0 }] $target_y]]
+  set inverter [::eco_trees_cell core_reset_root INVx8_ASAP7_75t_SL [::eco_trees_place $places core_reset_root]]
   [$inverter findITerm A] connect $true_net
   [$inverter findITerm Y] connect $inverted_net
   set counts {0 0 1 0}
