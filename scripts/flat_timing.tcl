@@ -66,31 +66,111 @@ if { [info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne "" } {
 set_propagated_clock [all_clocks]
 
 # Checks
-# The capture case judges the paths from scan_en alone
+# The capture case judges the paths from scan_en alone: the worst slack at
+# the data pins that scan_en reaches through combinational cells, in the top
+# and in every tile. A path search from the port itself
+# (find_timing_paths -from) ran for more than an hour without a result on
+# the top's layout. A pin that other logic reaches too (a clock gate's
+# latch) counts with its worst path from anywhere, which can only make the
+# figure worse.
 set output [open $report w]
 puts $output "Flat timing, mode $mode, corner $corner"
 close $output
 if { $mode eq "capture" } {
-  set from [list -from [get_ports scan_en]]
+  set endpoints {}
+  set visited [dict create]
+  set nets [get_nets scan_en]
+  if { [llength $nets] != 1 } {
+    puts "FLAT FAIL: capture $corner: no net scan_en at the top"
+    exit 1
+  }
+  while { [llength $nets] } {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -of_objects $net] {
+        if { [get_property $pin direction] ne "input" } {
+          continue
+        }
+        set name [get_full_name $pin]
+        if { [dict exists $visited $name] } {
+          continue
+        }
+        dict set visited $name 1
+        # A tile's pin: on to the net of that name inside it
+        if { [get_property $pin is_hierarchical] } {
+          set inner [get_nets -quiet $name]
+          if { [llength $inner] != 1 } {
+            puts "FLAT FAIL: capture $corner: no net inside $name"
+            exit 1
+          }
+          lappend next $inner
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if { [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master] } {
+          # A register's, latch's or clock gate's data or enable pin. A clock
+          # pin (CLK in the kit) is not a data endpoint: the stagger's clock
+          # muxes, whose selects scan_en drives, pass clk on to them.
+          if { [get_property $pin is_register_clock] || [get_property $pin lib_pin_name] eq "CLK" } {
+            continue
+          }
+          lappend endpoints $pin
+        } else {
+          foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+            lappend next [get_nets -of_objects $output]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if { [llength $endpoints] == 0 } {
+    puts "FLAT FAIL: capture $corner: scan_en reaches no register"
+    exit 1
+  }
   set slacks {}
   foreach side {max min} {
-    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1]
-    if { [llength $paths] == 0 } {
-      puts "FLAT FAIL: capture $corner: no $side path from scan_en"
+    set worst ""
+    set unconstrained 0
+    foreach pin $endpoints {
+      set slack [get_property $pin slack_$side]
+      if { $slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20 } {
+        incr unconstrained
+        continue
+      }
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+        set worst_pin $pin
+      }
+    }
+    if { $worst eq "" } {
+      puts "FLAT FAIL: capture $corner: no $side slack at the pins that scan_en reaches"
       exit 1
     }
-    lappend slacks [get_property [lindex $paths 0] slack]
+    if { $unconstrained } {
+      puts "FLAT FAIL: capture $corner: $unconstrained of the pins that scan_en reaches have no $side check"
+      exit 1
+    }
+    lappend slacks $worst
+    set worst_pins($side) $worst_pin
   }
+  puts "FLAT capture $corner: [llength $endpoints] register pins reached from scan_en"
   lassign $slacks setup hold
+  # slack_max and slack_min are in the time unit of the reports (ps)
   set setup [expr { $setup * 1e-12 }]
   set hold [expr { $hold * 1e-12 }]
 } else {
-  set from {}
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
 }
-report_checks {*}$from -path_delay max -group_path_count 5 -digits 1 -fields {slew cap fanout} >> $report
-report_checks {*}$from -path_delay min -group_path_count 5 -digits 1 -fields {slew cap fanout} >> $report
+if { $mode eq "capture" } {
+  report_checks -to $worst_pins(max) -path_delay max -digits 1 -fields {slew cap fanout} >> $report
+  report_checks -to $worst_pins(min) -path_delay min -digits 1 -fields {slew cap fanout} >> $report
+} else {
+  report_checks -path_delay max -group_path_count 5 -digits 1 -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -group_path_count 5 -digits 1 -fields {slew cap fanout} >> $report
+}
 report_tns -digits 1 >> $report
 report_check_types -violators -max_slew -max_capacitance >> $report
 
