@@ -327,8 +327,10 @@ protocol leaves to the block. The tile is signed off with ``scan_en``
 arriving 3.5 ns after its registers' clock edge, and ``make
 check-scan-en-share`` reads the top's arrival at every tile's pin against
 that share at the edge out of shift. The top's ECO gives the tiles' pins a
-branch of their own from the port (``flow/top/eco_trees.tcl``), apart
-from the chain through the spine's scan flops. Hold is checked against the edge one period before the change, as the
+tree of their own from the port (``flow/top/eco_trees.tcl``), apart
+from the chain through the spine's scan flops: a buffer at the port, a
+repeater in the spine for each further column of tiles and a buffer at the
+spine's edge about 20 um from each tile's pin. Hold is checked against the edge one period before the change, as the
 protocol gives no edge after it within the period. ``make reports`` gives
 its arrival at its loads,
 flat across the hierarchy on sign-off's netlists and parasitics, with the
@@ -479,35 +481,32 @@ The block of these notes is release 1.0's (tag ``v1.0``). The present
 layout is a new one: the RTL holds a shared ingress link for one input
 until its release, closes the ready and valid ports with their reset pins
 (design review B1 and B2), and the constraints time ``scan_en``. On it
-(tile ``base_eco``, top ``base_eco_vt``, run records "New layout" and
-"Latency of a word, and the new top's last misses"):
+(tile ``base_eco``, top ``base_eco_vt``, run records "New layout",
+"Latency of a word, and the new top's last misses" and "The top's ECO on
+the present constraints, scan_en's tile tree and flat timing"):
 
 - ``signoff run`` with the release bars ends ``SIGNOFF PASS`` at both
-  levels; the top read setup +19.3 ps (func SS) and hold +1.2 ps (shift FF),
-  the tile setup +7.2 ps and hold +4.7 ps.
-- Flat timing across the hierarchy (``make flat-timing``) misses setup by
-  3.6 ps in func at SS on one path of the configuration write data into
-  tile 0 (``u_config_bridge.cfg_wdata[2]`` to ``u_tile_config.write_data[2]``),
-  which the top's sign-off with the tile's views passes: the tile's input
-  buffer there sees a slower edge than its view assumes. Func hold at FF
-  +2.4 ps, shift met at SS and FF (hold +1.2 ps at FF). The capture case,
-  ``scan_en``'s edge out of shift against ``clk``, ran over an hour at each
-  corner without a result and was stopped; ``make check-scan-en-share``
-  times that edge to the tiles' pins.
-- ``scan_en`` reaches the eight tiles on one unbuffered net from a buffer at
-  its port, so the tiles' input buffers see edges of 0.37 to 2.12 ns
-  against the 0.32 ns limit in flat timing. The tile's views give their
-  inputs no transition limit, so the top's sign-off does not see it. The
-  signal changes only with every clock stopped, but the edge is out of the
-  kit's range; treat the block's ``scan_en`` timing with care until it is
-  buffered.
-- The top's own targets pass: the latest tile register 543.4 ps from the
-  ``clk`` pin at SS against 595, linked tiles' skew 66.2 ps against 100,
-  drop 2.06% and 1.98% at 1.25 times the func load with the tile's share,
-  hold cells 3.04% of the top's cell area (1,879 cells, 233 of them from
-  the ECO's hold lists, every inserted hold cell counted) and SLVT 2.78% of
+  levels; the top read setup +19.5 ps (func SS) and hold +1.9 ps
+  (shift FF), the tile setup +7.2 ps and hold +4.7 ps.
+- Flat timing across the hierarchy (``make flat-timing``) passes in every
+  case: func SS setup +16.9 ps and hold +21.3 ps, func FF hold
+  +1.7 ps, shift at SS and FF (hold +1.9 ps at FF), and ``scan_en``'s edge
+  out of shift against ``clk`` (the capture case), setup +307.0 ps at SS.
+- ``scan_en`` reaches the eight tiles through a tree of its own: a buffer
+  at the port, a repeater in the spine for each further column of tiles and
+  a buffer about 20 um from each tile's pin. Four other pins are over the
+  0.32 ns slew limit in flat timing at SS, by up to 9 ps (0.3291 ns): two
+  spine link registers driven straight from a tile's output across the
+  spine, and two tiles' input buffers. The tile's views give their inputs
+  no transition limit and model their outputs' drivers, so the top's
+  sign-off does not see them (``signoff/pending``).
+- The top's own targets pass: the latest tile register 572.5 ps from the
+  ``clk`` pin at SS against 595, linked tiles' skew 94.3 ps against 100,
+  drop 2.07% and 1.98% at 1.25 times the func load with the tile's share,
+  hold cells 3.04% of the top's cell area (1,878 cells, 232 of them from
+  the ECO's hold lists, every inserted hold cell counted) and SLVT 2.84% of
   its cells.
-- ``scan_en`` reaches the tiles' pins at most 2,806.0 ps after their
+- ``scan_en`` reaches the tiles' pins at most 2,498.9 ps after their
   registers' clock edge at the edge out of shift, against the tile's share
   of 3.5 ns (``make check-scan-en-share``).
 - The tile's clock skew misses its target: 86.66 ps against 80 ps at SS,
@@ -521,9 +520,12 @@ What an integrator should know:
 - The Liberty views are late for hold on paths from the block's outputs
   (about 12 ps at FF; see Clocks). Time hold at the chip flat, or keep the
   margin.
-- The top's hold in shift has 1.2 ps to spare at FF on the present layout
-  (an AXI4-Lite read-data register into a configuration register's scan
-  input); a further ECO on the block needs sign-off's shift mode again.
-- Each top ECO round routes the clock trunk again and moves the tile clock
+- The top's hold has little to spare at FF on the present layout: +1.9 ps
+  in shift (an AXI4-Lite read-data register into a configuration register's
+  scan input) and +1.7 ps in func across the hierarchy (``vout_tready[3]``
+  into tile 0's output register, flat timing); a further ECO on the block
+  needs sign-off's shift mode and flat timing again.
+- The linked tiles' skew is 94.3 ps against 100 on the present layout.
+  Each top ECO round routes the clock trunk again and moves the tile clock
   pins, so a further ECO on the block needs the skew check again (``make
   check-targets-top``).

@@ -440,7 +440,7 @@ that decided something are beside this table.
      - routed, 0 router violations
      - not read
      - 19-new-layout
-   * - top base_eco_fix and base_eco_vt: two listed repeaters routed incrementally, 27 swaps
+   * - top base_eco_fix and base_eco_vt: two listed repeaters routed incrementally, 26 swaps
      - 9897433
      - sign-off --record and --release: SIGNOFF PASS xbar_top; own top targets pass; tile skew open
      - +19.3 (sign-off)
@@ -450,3 +450,13 @@ that decided something are beside this table.
      - routed, 0 router violations; sign-off DRC clean
      - 4,613 (sign-off)
      - 20-closure
+   * - top ECO chain again on the present constraints: scan_en's tile tree, the same two listed repeaters, 43 swaps
+     - 0efb9f7
+     - sign-off --record and --release: SIGNOFF PASS xbar_top: 30 passed; flat timing met in every case; tile skew and four flat slew pins open
+     - +19.5 (sign-off)
+     - 0
+     - +1.9 (sign-off, shift FF)
+     - 0
+     - routed, 0 router violations (ECO 2,619 s, listed repeaters 2,047 s); sign-off DRC clean
+     - 4,614 (sign-off)
+     - 21-eco-again

@@ -15,7 +15,7 @@ drawn by the flow's final report: the eight tiles in two rows of four around
 the spine of link registers, the video ports along the top and bottom edges,
 configuration, scan, clocks and resets on the left edge.
 
-## Status: both levels signed off on the new layout; tile skew and flat items open
+## Status: both levels signed off on the present layout; the tile's skew and four flat slew pins open
 
 Release 1.0 (tag `v1.0`, commit `51e0137`, `doc/releases.rst`) was built
 from an empty build folder with `make signoff SIGNOFF_FLAGS=--release`
@@ -25,40 +25,36 @@ ready and valid ports close with their reset pins (`9d8859c`), the
 constraints time `scan_en` against its scan-port budget at both levels
 (`66b2eb3`, tile share `6e5948e`), and the hold-buffer check counts every
 inserted hold cell (`d386804`). Both levels were laid out again for these
-(run records "New layout" and "Latency of a word, and the new top's last
-misses"). The figures below come from that layout: the tile `base_eco`
-(built at `23f7091`) and the top `base_eco_vt` (built at `4a53868`, its ECO
-stages with the flow of `9897433`). The run record names each run; CI passed
-in a clean clone of `9897433` (`ci: 6 passed, 0 failed`).
+(run records "New layout", "Latency of a word, and the new top's last
+misses" and "The top's ECO on the present constraints, scan_en's tile tree
+and flat timing"). The figures below come from that layout: the tile
+`base_eco` (built at `23f7091`) and the top `base_eco_vt` (the routed base
+built at `4a53868`, its ECO, listed repeaters and swaps made with the flow
+of `0efb9f7`). The run record names each run; CI passed in a clean
+clone of `0efb9f7` (`ci: 6 passed, 0 failed`).
 
 - **Closed:** `signoff run` with the release bars ends `SIGNOFF PASS` on the
   tile (`xbar_tile: 28 passed`, constraints of `6e5948e`) and on the top
   (see the table for the run). The `--record` run on the top read setup
-  +19.3 ps (func SS) and hold +1.2 ps (shift FF), `SIGNOFF PASS xbar_top:
-  29 passed`. The RTL, benches (top 17 of 17, tile 12 of 12), coverage and
-  mutants pass at both levels; the scan and four-state simulations, the
-  stagger, `scan_en`'s share and every top target pass, and flat timing
-  passes but for the items below.
+  +19.5 ps (func SS) and hold +1.9 ps (shift FF), `SIGNOFF PASS
+  xbar_top: 29 passed`. The RTL, benches (top 17 of 17, tile 12 of 12),
+  coverage and mutants pass at both levels. Flat timing passes in every
+  case (func and shift at SS and FF, and `scan_en`'s edge out of shift
+  against `clk`), and so do the scan and four-state simulations, the
+  stagger, `scan_en`'s share and every top target.
 - **Open** (`signoff/pending`, each row with its cause and mend):
   - the tile's clock skew, 86.66 ps against 80 ps at SS, set by one
-    register on a high level of the tree (without it 42.8 ps);
-  - flat timing in func at SS: setup -3.6 ps on one path of the
-    configuration write data into tile 0, which the top's sign-off with
-    the tile's views passes; flat timing's capture case (`scan_en`'s edge
-    out of shift against `clk`) ran over an hour at each corner without a
-    result and was stopped;
-  - `scan_en`'s slew at the tiles' input buffers in flat timing, 0.37 to
-    2.12 ns against 0.32: the ECO's branch of `scan_en` to the eight tiles
-    is one unbuffered net across the die, and the tile's views give their
-    inputs no transition limit, so the top's sign-off does not see it.
-- **The ECO's stamp:** the top's ECO ran before the last edits to three of
-  its inputs (comments of two hook files, and the shift constraints' case
-  analysis on the clock muxes' selects), so the next `make` from this
-  commit runs the top's ECO again, about 1.5 h (run record "Latency of a
-  word, and the new top's last misses").
+    register on a high level of the tree (without it 42.8 ps); the mend
+    changes the tile, after which the top runs again from its clock tree;
+  - four pins over the 0.32 ns slew limit in flat timing at SS (0.3211 to
+    0.3291 ns), where a tile's output drives a spine register across the
+    spine or a top net ends at a tile's input buffer. The tile's views do
+    not show them to the top's sign-off.
 - Known weaknesses, in the integration notes (Open items): the Liberty
-  views are about 12 ps late for hold on the block's outputs, and the top's
-  hold in shift has 1.2 ps to spare at FF.
+  views are about 12 ps late for hold on the block's outputs; the top's
+  hold has little to spare at FF (+1.9 ps in shift at sign-off, +1.7 ps in
+  func across the hierarchy); and the linked tiles' skew, 94.3 ps against
+  100, moves with every top ECO round, which routes the clock trunk again.
 - The lists of release 1.0's top ECO that name its netlist's instances
   (moves and most swaps) stay in `flow/top/release-1.0/` and run at `v1.0`;
   no target of the present flow reads them.
@@ -68,20 +64,20 @@ in a clean clone of `9897433` (`ci: 6 passed, 0 failed`).
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup +7.2 ps, hold +4.7 ps over func and shift at SS, TT and FF; SIGNOFF PASS | tile `base_eco` sign-off (`--record`, then `--release`) |
-| clock, top | 1.0 GHz at SS | setup +19.3 ps, hold +1.2 ps over func and shift at SS, TT and FF; SIGNOFF PASS | top `base_eco_vt` sign-off (`--record`, then `--release`) |
-| flat timing | met in both modes | **func SS setup -3.6 ps (missed, pending)**; func FF hold +2.4 ps; shift met at SS and FF (hold +1.2 ps at FF); the capture case did not finish (pending) | `make flat-timing` |
+| clock, top | 1.0 GHz at SS | setup +19.5 ps, hold +1.9 ps over func and shift at SS, TT and FF; SIGNOFF PASS | top `base_eco_vt` sign-off (`--record`, then `--release`) |
+| flat timing | met in both modes | func SS setup +16.9 ps, hold +21.3 ps; func FF hold +1.7 ps; shift met at SS and FF (hold +1.9 ps at FF); capture (`scan_en` out of shift against `clk`) setup +307.0 ps at SS, hold +4,951.2 ps at FF; **four pins over the slew limit at SS, up to 0.3291 ns (pending)** | `make flat-timing` |
 | throughput | 12.0 Gb/s on the slowest output | 12.0 (tile workload); 12.019 (top bench) | sign-off at both levels |
 | benches, coverage, mutants | every run passes; 90% of lines and branches | tile: 12 of 12 bench items, coverage and mutants pass; top: 17 of 17 bench items, gatesim 24 of 24, coverage and mutants pass | sign-off at both levels |
 | tile size | about 27,000 cells (restated to the synthesized count at depth 4) | 33,160 cells synthesized | tile sign-off |
 | tile outline | at most 10,240 um2 | 143.10 x 71.55 um (10,239 um2), 52.02% at start, 58.97% routed | `make check-targets-tile` |
 | die | at most 162,500 um2 | 620.84 x 261.63 um (162,430 um2) | top sign-off (goals) |
-| insertion | 350 ps in a tile, 595 ps from the top root | tile 312.1 ps; top: tiles' registers up to 543.4 ps, top registers up to 492.9 ps | `make check-targets-tile`, `make check-targets-top` |
-| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | **tile 86.66 ps (missed, pending)**; linked tiles' port registers 66.2 ps | as above |
-| stagger | phases 1.25, 2.5, 3.75 ns at SS | 1.235, 2.483, 3.716 ns; joins met at SS, TT and FF | `make check-stagger` |
-| scan ports | 2.0 ns outside; `scan_en` timed | met in sign-off at both levels; `scan_en` at the tiles' pins at most 2,806.0 ps after their edge, against the tile's 3.5 ns share | sign-off; `make check-scan-en-share` |
-| IR drop | 2% per rail at sign-off; 3% at 1.25x the heavier load with the tile's share; tile 0.5% at 1.25x | tile 0.47% (VDD) and 0.36% (VSS) at 1.25x func; top sign-off 1.12% and 1.19%; 1.59% and 1.61% at 1.25x func fed at the bumps, 2.06% and 1.98% with the tile's share | `make check-targets-tile`; top sign-off and `make check-targets-top` |
-| hold buffers | under 8% of cell area | tile 4.60%; top 3.04% (1,879 cells, 233 of them from the ECO's hold lists) | as above |
-| SLVT | at most 25% of cells | tile 6.64%; top 2.78% | as above |
+| insertion | 350 ps in a tile, 595 ps from the top root | tile 312.1 ps; top: tiles' registers up to 572.5 ps, top registers up to 493.3 ps | `make check-targets-tile`, `make check-targets-top` |
+| skew | 80 ps in a tile, 100 ps between linked tiles' port registers | **tile 86.66 ps (missed, pending)**; linked tiles' port registers 94.3 ps | as above |
+| stagger | phases 1.25, 2.5, 3.75 ns at SS | 1.244, 2.490, 3.724 ns; joins met at SS, TT and FF | `make check-stagger` |
+| scan ports | 2.0 ns outside; `scan_en` timed | met in sign-off at both levels; `scan_en` at the tiles' pins at most 2,498.9 ps after their edge, against the tile's 3.5 ns share | sign-off; `make check-scan-en-share` |
+| IR drop | 2% per rail at sign-off; 3% at 1.25x the heavier load with the tile's share; tile 0.5% at 1.25x | tile 0.47% (VDD) and 0.36% (VSS) at 1.25x func; top sign-off 1.13% and 1.19%; 1.60% and 1.61% at 1.25x func fed at the bumps, 2.07% and 1.98% with the tile's share | `make check-targets-tile`; top sign-off and `make check-targets-top` |
+| hold buffers | under 8% of cell area | tile 4.60%; top 3.04% (1,878 cells, 232 of them from the ECO's hold lists) | as above |
+| SLVT | at most 25% of cells | tile 6.64%; top 2.84% | as above |
 
 Release 1.0's verdicts and main figures are in `doc/releases.rst`.
 
