@@ -1,16 +1,16 @@
 name,figure,value
 xbar_tile,bench_min_output_gbps,12
-xbar_tile,cell_area_um2,5857.4
+xbar_tile,cell_area_um2,5857.47
 xbar_tile,core_area_um2,9932.04
 xbar_tile,die_area_um2,10238.8
 xbar_tile,excepted_endpoints,12372
 xbar_tile,exceptions,8
-xbar_tile,hold_slack_ns,0.004656
+xbar_tile,hold_slack_ns,0.00455
 xbar_tile,max_delays_ns,1
 xbar_tile,multicycles,1
 xbar_tile,period_ns,1
-xbar_tile,power_mw,14.5505
-xbar_tile,setup_slack_ns,0.007226
+xbar_tile,power_mw,14.5504
+xbar_tile,setup_slack_ns,0.007419
 xbar_tile,synth_cells,33160
 xbar_tile,timed_endpoints,43098
 xbar_tile,wire_length_um,226138

@@ -5,7 +5,7 @@ design = "designs/xbar_tile.json"
 # The signed-off tile, the base build after the ECO stage; a trial in a
 # flow variant is judged with -D results=build/xbar_tile/results/asap7/xbar_tile/NAME
 [vars]
-results = "build/xbar_tile/results/asap7/xbar_tile/base_eco"
+results = "build/xbar_tile/results/asap7/xbar_tile/base_eco_fix"
 
 [files]
 synth = "$results/1_2_yosys.v"

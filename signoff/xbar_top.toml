@@ -10,7 +10,7 @@ related_clocks = [["clk_core", "clk_axi"]]
 # with -D results=... and -D tile_views=...
 [vars]
 results = "build/xbar_top/results/asap7/xbar_top/base_eco_vt"
-tile_views = "build/xbar_tile/results/asap7/xbar_tile/base_eco"
+tile_views = "build/xbar_tile/results/asap7/xbar_tile/base_eco_fix"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -84,6 +84,60 @@ $(TILE_ECO_RESULTS)/xbar_tile_latency.txt: $(TILE_ECO_RESULTS)/6_final.gds
 	  LATENCY_SPEF=$(TILE_ECO_RESULTS)/6_final.spef LATENCY_SDC=$(TILE_SDC) \
 	  LATENCY_OUT=$@ openroad -exit -no_init -threads 4 flow/tile/latency.tcl
 
+# Listed delay buffers on the tile's routed ECO result
+#
+# flow/top/eco_fix.tcl puts each cell of flow/tile/eco_fix_repeaters.txt
+# where the list says, legalizes it with every other cell locked, and routes
+# only the nets whose pins changed (variant NAME_eco_fix, which the top,
+# sign-off and the own checks read). The list gives each cell's reason.
+TILE_FIX_SCRIPTS := flow/top/eco_fix.tcl flow/tile/eco_fix_repeaters.txt
+TILE_FIX_SOURCE := $(TILE_ECO_RESULTS)
+TILE_FIX_VARIANT := $(TILE_ECO_VARIANT)_fix
+TILE_FIX_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_FIX_VARIANT)
+TILE_FIX_STAMPS := $(TILE_WORK)/stamps/$(TILE_FIX_VARIANT)
+TILE_FIX_ORFS := $(TILE_LATE) FLOW_VARIANT=$(TILE_FIX_VARIANT)
+TILE_FIX_LIBS := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_FIX_RESULTS)/xbar_tile_$(corner).lib)
+
+.PHONY: tile-eco-fix tile-eco-fix-views
+
+tile-eco-fix: $(TILE_FIX_RESULTS)/6_final.gds
+tile-eco-fix-views: $(TILE_FIX_LIBS) $(TILE_FIX_RESULTS)/xbar_tile_latency.txt
+
+$(TILE_FIX_STAMPS)/fix.inputs: $(TILE_ECO_RESULTS)/6_final.gds FORCE
+	$(call tile_inputs,$(abspath $@),$(TILE_FIX_SCRIPTS) $(TILE_FIX_SOURCE)/5_route.odb \
+	  $(TILE_FIX_SOURCE)/5_route.sdc,"$(TILE_LATE_ARGS)")
+
+$(TILE_FIX_RESULTS)/5_route.odb: $(TILE_FIX_STAMPS)/fix.inputs
+	mkdir -p $(TILE_FIX_RESULTS)
+	cp $(TILE_FIX_SOURCE)/5_route.odb $(TILE_FIX_RESULTS)/fix_input.odb
+	cp $(TILE_FIX_SOURCE)/5_route.sdc $(TILE_FIX_RESULTS)/fix_input.sdc
+	cp $(TILE_FIX_SOURCE)/1_2_yosys.v $(TILE_FIX_RESULTS)/1_2_yosys.v
+	rm -f $@
+	$(TILE_FIX_ORFS) FIX_LIST=$(TILE_ROOT)/flow/tile/eco_fix_repeaters.txt FIX_PREFIX=skew_listed \
+	  RUN_SCRIPT=$(TILE_ROOT)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix run
+	@test -f $@ || { echo "tile-eco-fix: no $@ (see 5_5_fix.log)"; exit 1; }
+
+$(TILE_FIX_RESULTS)/6_final.gds: $(TILE_FIX_RESULTS)/5_route.odb
+	NET_NAMES_ODB=$< openroad -exit -no_init flow/common/net_names.tcl
+	$(TILE_FIX_ORFS) do-finish do-gds
+
+# Each view in a session of its own
+$(TILE_FIX_RESULTS)/xbar_tile_slow.lib: $(TILE_FIX_RESULTS)/6_final.gds
+	$(TILE_FIX_ORFS) CORNERS=slow do-generate_abstract
+
+$(TILE_FIX_RESULTS)/xbar_tile_typical.lib: $(TILE_FIX_RESULTS)/xbar_tile_slow.lib
+	$(TILE_FIX_ORFS) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' do-generate_abstract
+
+$(TILE_FIX_RESULTS)/xbar_tile_fast.lib: $(TILE_FIX_RESULTS)/xbar_tile_typical.lib
+	$(TILE_FIX_ORFS) CORNERS=fast do-generate_abstract
+
+$(TILE_FIX_RESULTS)/xbar_tile.lef: $(TILE_FIX_RESULTS)/xbar_tile_slow.lib ;
+
+$(TILE_FIX_RESULTS)/xbar_tile_latency.txt: $(TILE_FIX_RESULTS)/6_final.gds
+	cd $(TILE_ROOT) && FLOW_HOME=$(FLOW_HOME) LATENCY_ODB=$(TILE_FIX_RESULTS)/6_final.odb \
+	  LATENCY_SPEF=$(TILE_FIX_RESULTS)/6_final.spef LATENCY_SDC=$(TILE_SDC) \
+	  LATENCY_OUT=$@ openroad -exit -no_init -threads 4 flow/tile/latency.tcl
+
 # Top
 TOP_ECO_FROM ?= $(TOP_VARIANT)
 TOP_ECO_VARIANT ?= $(TOP_ECO_FROM)_eco

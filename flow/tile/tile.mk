@@ -18,10 +18,10 @@ TILE_THREADS ?= 8
 TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_VARIANT)
 TILE_STAMPS := $(TILE_WORK)/stamps$(if $(filter base,$(TILE_VARIANT)),,/$(TILE_VARIANT))
 TILE_SDC ?= constraints/xbar_tile.flow.sdc
-# The signed-off tile: the routed base build after the ECO stage
-# (flow/common/eco.mk, variant NAME_eco of the build NAME). The top, sign-off,
-# the own checks and the hand-off read it.
-TILE_FINAL_VARIANT ?= $(TILE_VARIANT)_eco
+# The signed-off tile: the routed base build after the ECO stage and the
+# listed delay buffers (flow/common/eco.mk, variant NAME_eco_fix of the build
+# NAME). The top, sign-off, the own checks and the hand-off read it.
+TILE_FINAL_VARIANT ?= $(TILE_VARIANT)_eco_fix
 TILE_FINAL := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
 
 # The platform sets DONT_USE_CELLS unconditionally, so its list and DFFHQx4 go

@@ -1,7 +1,10 @@
-# Listed repeaters on the top's routed ECO result, routed incrementally
+# Listed repeaters on a routed ECO result (the top's or the tile's), routed
+# incrementally
 #
 # Run by eco.mk through the flow's RUN_SCRIPT on fix_input.odb (the ECO's
-# 5_route.odb) and fix_input.sdc, with FIX_LIST naming the list. Each line
+# 5_route.odb) and fix_input.sdc, with FIX_LIST naming the list and
+# FIX_PREFIX, if set, the new cells' and nets' names (PREFIX_N and
+# PREFIX_net_N; slew_listed without it). Each line
 # "repeater INST PIN CELL X Y" puts a new CELL at (X, Y) um in front of the
 # load pin INST/PIN, on a net of its own; the pin's old net keeps its other
 # pins and loses its wires, so that both nets are routed again. The list
@@ -21,6 +24,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set list_file $::env(FIX_LIST)
+set prefix slew_listed
+if { [info exists ::env(FIX_PREFIX)] } {
+  set prefix $::env(FIX_PREFIX)
+}
 if { ![file readable $list_file] } {
   utl::error FLW 950 "fix: no list $list_file"
 }
@@ -68,10 +75,10 @@ foreach line $lines {
       and [llength [$net getBTerms]] ports"
   }
   set index [expr { [llength $new_cells] + 1 }]
-  set repeater [odb::dbInst_create $block $master slew_listed_$index]
+  set repeater [odb::dbInst_create $block $master ${prefix}_$index]
   $repeater setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   $repeater setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block slew_listed_net_$index]
+  set branch [odb::dbNet_create $block ${prefix}_net_$index]
   [$repeater findITerm A] connect $net
   [$repeater findITerm Y] connect $branch
   $load disconnect
@@ -80,7 +87,7 @@ foreach line $lines {
     odb::dbWire_destroy [$net getWire]
   }
   lappend new_cells $repeater
-  utl::report "fix: $cell slew_listed_$index at ($x, $y) um in front of $inst_name/$pin_name on [$net getName]"
+  utl::report "fix: $cell ${prefix}_$index at ($x, $y) um in front of $inst_name/$pin_name on [$net getName]"
 }
 if { [llength $new_cells] == 0 } {
   utl::error FLW 957 "fix: $list_file lists no repeater"
