@@ -18,17 +18,17 @@ xbar_top,bench_cycles,2485
 xbar_top,bench_min_output_gbps,12.019
 xbar_top,bench_traffic_end_ns,2085
 xbar_top,bench_traffic_start_ns,537
-xbar_top,cell_area_um2,4614.35
+xbar_top,cell_area_um2,4696.48
 xbar_top,core_area_um2,161197
 xbar_top,die_area_um2,162430
-xbar_top,excepted_endpoints,14101
+xbar_top,excepted_endpoints,14103
 xbar_top,exceptions,19
-xbar_top,hold_slack_ns,0.001937
+xbar_top,hold_slack_ns,0.004286
 xbar_top,max_delays_ns,3
 xbar_top,multicycles,6
 xbar_top,period_ns,1
-xbar_top,power_mw,132.597
-xbar_top,setup_slack_ns,0.019519
+xbar_top,power_mw,132.975
+xbar_top,setup_slack_ns,-0.000188
 xbar_top,synth_cells,10145
 xbar_top,timed_endpoints,26604
-xbar_top,wire_length_um,1.25655e+06
+xbar_top,wire_length_um,1.27333e+06
