@@ -480,52 +480,52 @@ Open items
 The block of these notes is release 1.0's (tag ``v1.0``). The present
 layout is a new one: the RTL holds a shared ingress link for one input
 until its release, closes the ready and valid ports with their reset pins
-(design review B1 and B2), and the constraints time ``scan_en``. On it
-(tile ``base_eco``, top ``base_eco_vt``, run records "New layout",
-"Latency of a word, and the new top's last misses" and "The top's ECO on
-the present constraints, scan_en's tile tree and flat timing"):
+(design review B1 and B2), and the constraints time ``scan_en``. Its tile
+is ``base_eco_fix``: the routed ECO result with one listed delay buffer in
+front of the clock pin of the register that set its skew. The top was laid
+out again on that tile's views from its synthesis, and its ECO, listed
+repeaters and swaps were made on that layout (run record "The tile's skew
+mend, and the top on the new tile"):
 
-- ``signoff run`` with the release bars ends ``SIGNOFF PASS`` at both
-  levels; the top read setup +19.5 ps (func SS) and hold +1.9 ps
-  (shift FF), the tile setup +7.2 ps and hold +4.7 ps.
-- Flat timing across the hierarchy (``make flat-timing``) passes in every
-  case: func SS setup +16.9 ps and hold +21.3 ps, func FF hold
-  +1.7 ps, shift at SS and FF (hold +1.9 ps at FF), and ``scan_en``'s edge
-  out of shift against ``clk`` (the capture case), setup +307.0 ps at SS.
-- ``scan_en`` reaches the eight tiles through a tree of its own: a buffer
-  at the port, a repeater in the spine for each further column of tiles and
-  a buffer about 20 um from each tile's pin. Four other pins are over the
-  0.32 ns slew limit in flat timing at SS, by up to 9 ps (0.3291 ns): two
-  spine link registers driven straight from a tile's output across the
-  spine, and two tiles' input buffers. The tile's views give their inputs
-  no transition limit and model their outputs' drivers, so the top's
-  sign-off does not see them (``signoff/pending``).
-- The top's own targets pass: the latest tile register 572.5 ps from the
-  ``clk`` pin at SS against 595, linked tiles' skew 94.3 ps against 100,
-  drop 2.07% and 1.98% at 1.25 times the func load with the tile's share,
-  hold cells 3.04% of the top's cell area (1,878 cells, 232 of them from
-  the ECO's hold lists, every inserted hold cell counted) and SLVT 2.84% of
-  its cells.
-- ``scan_en`` reaches the tiles' pins at most 2,498.9 ps after their
-  registers' clock edge at the edge out of shift, against the tile's share
-  of 3.5 ns (``make check-scan-en-share``).
-- The tile's clock skew misses its target: 86.66 ps against 80 ps at SS,
-  set by one register on a high level of its tree (``signoff/pending``).
-- The reports, hand-off views and the figures of the sections above
-  (clock latencies, port timing, power, drop maps) have not been made again
-  on the present layout; they are release 1.0's.
+- The tile: ``signoff run`` with the release bars ends ``SIGNOFF PASS``
+  (setup +7.4 ps, hold +4.6 ps); skew 56.25 ps against 80, insertion
+  312.22 ps against 350, and its other targets pass.
+- The top, on its first round of listed repeaters: every sign-off check
+  passes but slack, which misses by 0.19 ps at SS from ``rst_n`` to
+  ``vout_tvalid[31]`` (``signoff/pending``); hold +6.7 ps in func and
+  +4.3 ps in shift at FF, static drop 1.22% on each rail. Flat timing reads
+  the same miss (-0.2 ps) and meets hold (func FF +4.8 ps); no pin is over
+  the slew limit. A second round with two more repeaters on ``rst_n``'s
+  tree is the mend; it has not been signed off.
+- ``scan_en`` reaches the eight tiles through a tree of its own and reaches
+  their pins at most 2,439.0 ps after their registers' clock edge at the
+  edge out of shift, against the tile's share of 3.5 ns (``make
+  check-scan-en-share`` on the first round). The stagger's phases are
+  1,248.7, 2,486.1 and 3,725.3 ps at SS.
+- A session of the clock and cell target scripts on the first round read
+  the latest tile register at 572.4 ps and the top's at 558.4 ps from the
+  ``clk`` pin at SS against 595, linked tiles' skew 99.73 ps against 100,
+  hold cells 3.22% of the top's cell area and SLVT 2.60% of its cells;
+  ``make check-targets-top`` (with the drop at 1.25 times the load) has not
+  been run on this layout.
+- The reports and hand-off views of the tile have been made again on
+  ``base_eco_fix`` (``make reports-tile``, ``make handoff-tile``: read-back
+  14 checks); the top's, and the figures of the sections above (clock
+  latencies, port timing, power, drop maps), are release 1.0's.
 
 What an integrator should know:
 
 - The Liberty views are late for hold on paths from the block's outputs
   (about 12 ps at FF; see Clocks). Time hold at the chip flat, or keep the
   margin.
-- The top's hold has little to spare at FF on the present layout: +1.9 ps
-  in shift (an AXI4-Lite read-data register into a configuration register's
-  scan input) and +1.7 ps in func across the hierarchy (``vout_tready[3]``
-  into tile 0's output register, flat timing); a further ECO on the block
-  needs sign-off's shift mode and flat timing again.
-- The linked tiles' skew is 94.3 ps against 100 on the present layout.
-  Each top ECO round routes the clock trunk again and moves the tile clock
-  pins, so a further ECO on the block needs the skew check again (``make
-  check-targets-top``).
+- The top's hold has little to spare at FF on the present layout: +4.3 ps
+  in shift at sign-off (an AXI4-Lite request register into a spine link
+  register's scan input) and +4.8 ps in func across the hierarchy (flat
+  timing); a further ECO on the block needs sign-off's shift mode and flat
+  timing again.
+- The linked tiles' skew is 99.73 ps against 100 on the first round of
+  the present layout. Each top ECO round routes the clock trunk again and
+  moves the tile clock pins, so a further ECO on the block needs the skew
+  check again (``make check-targets-top``).
+- ``rst_n``'s level reaches the right-hand video ports (24 to 31) with
+  little to spare at SS; its tree crosses the die along the head and foot.

@@ -460,3 +460,23 @@ that decided something are beside this table.
      - routed, 0 router violations (ECO 2,619 s, listed repeaters 2,047 s); sign-off DRC clean
      - 4,614 (sign-off)
      - 21-eco-again
+   * - tile fix stage: one listed delay buffer at the clock pin of the register that set the skew
+     - 3aed4ed
+     - sign-off --record and --release: SIGNOFF PASS xbar_tile: 28 passed; skew 56.25 ps
+     - +7.4 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - routed, 0 router violations (381 s); sign-off DRC clean
+     - 5,857 (sign-off)
+     - 22-tile-skew
+   * - top from synthesis on the new tile, its ECO, 15 listed repeaters, 20 swaps
+     - 209ed42
+     - sign-off --record: SIGNOFF FAIL xbar_top, slack alone (-0.19 ps at SS, rst_n to vout_tvalid[31])
+     - -0.2 (sign-off)
+     - -0.2
+     - +4.3 (sign-off, shift FF)
+     - 0
+     - routed, 0 router violations (ECO 2,699 s, listed repeaters 2,881 s); sign-off DRC clean
+     - 4,697 (sign-off)
+     - 22-tile-skew
