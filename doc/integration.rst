@@ -496,7 +496,8 @@ mend, and the top on the new tile"):
   +4.3 ps in shift at FF, static drop 1.22% on each rail. Flat timing reads
   the same miss (-0.2 ps) and meets hold (func FF +4.8 ps); no pin is over
   the slew limit. A second round with two more repeaters on ``rst_n``'s
-  tree is the mend; it has not been signed off.
+  tree read worse in flat timing (-11.6 ps) and was reverted; the miss
+  stands.
 - ``scan_en`` reaches the eight tiles through a tree of its own and reaches
   their pins at most 2,439.0 ps after their registers' clock edge at the
   edge out of shift, against the tile's share of 3.5 ns (``make

@@ -143,3 +143,17 @@ start of that routing had been killed by the out-of-memory killer beside
 this sign-off run and flat timing), and were not run on this round; on
 the flow's parasitics the shift FF case read setup +411.6 ps and hold
 +4.3 ps.
+
+Second round
+------------
+
+With those two repeaters (17 in all; detailed routing 2,410 s, 0
+violations, after a first start was killed by the out-of-memory killer
+beside the sign-off run and flat timing), flat timing at SS on the flow's
+parasitics read ``rst_n`` to ``vout_tvalid[31]`` at -11.6 ps, worse than the
+first round: the two hops became 43.8 + 50.1 ps (was 89.8) and 24.7 + 59.1
+ps (was 75.3), since the far load's own wire, not the bus's gates, sets
+the delay. The two lines were reverted, and the list is again the first
+round's. The tree's other long hops, split halfway, each gained about 24
+ps (128 um: 104.3 ps became 40.7 + 39.2), so the mend is a repeater halfway
+along each of the two hops. Not signed off.

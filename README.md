@@ -46,10 +46,11 @@ clone of `3874e01` (`ci: 6 passed, 0 failed`).
 - **Open** (`signoff/pending`): the top's sign-off, whose slack misses by
   0.19 ps at SS from `rst_n` to `vout_tvalid[31]` (1 of 1,191 endpoints),
   and flat timing with the same path at -0.2 ps. `rst_n`'s level gates the
-  right-hand video ports within 600 ps of the pin, across the die. The
-  mend, two more listed repeaters on that tree (the flow of the present
-  commit), has not been signed off; `make check-targets-top` has not been
-  run on this layout.
+  right-hand video ports within 600 ps of the pin, across the die. A
+  second round with two repeaters at the starts of the tree's last two
+  bus nets read -11.6 ps in flat timing and was reverted; the mend is a
+  repeater halfway along each of those two hops, as on the tree's other
+  long hops. `make check-targets-top` has not been run on this layout.
 - Known weaknesses, in the integration notes (Open items): the Liberty
   views are about 12 ps late for hold on the block's outputs; the top's
   hold has little to spare at FF (+4.3 ps in shift at sign-off); `rst_n`'s
