@@ -41,7 +41,7 @@ clone of `3874e01` (`ci: 6 passed, 0 failed`).
   target passes, skew 56.25 ps against 80. On the top, every sign-off check
   but slack passes on the first round of listed repeaters (DRC, LVS, IR,
   bench 17 of 17, gatesim 24 of 24, levels), hold +6.7 ps func FF and +4.3
-  ps shift FF; flat timing on the flow's parasitics has no pin over the
+  ps shift FF; flat timing's func cases have no pin over the
   slew limit.
 - **Open** (`signoff/pending`): the top's sign-off, whose slack misses by
   0.19 ps at SS from `rst_n` to `vout_tvalid[31]` (1 of 1,191 endpoints),
